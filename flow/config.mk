@@ -72,6 +72,7 @@ export CLOCK_TREE_SDC = $(FLOW_SDC)
 # routing and final report
 # Global routing gets ten rip-up rounds and hands what is left to the detailed router, which
 # stops after 24 rounds. On this design a round of either took minutes (runs r07, r09).
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 24
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/timing_report.tcl

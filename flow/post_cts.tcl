@@ -97,6 +97,116 @@ set ::clock_tree_built 1
 puts "post_cts: reading $::env(CLOCK_TREE_SDC)"
 source $::env(CLOCK_TREE_SDC)
 
+# gated group balance
+# The tree builder takes each clock gate as a sink and builds the gate's group below it, so
+# the groups' mean arrivals spread from 120 ps before to 40 ps after the ungated registers
+# (run r09), and hold repair then pays for that spread on every path between groups. Delay
+# the clock into each early gate with buffers until its group meets the ungated registers'
+# mean at the slow corner. Late groups are left as they are.
+set balance_corner [lindex $::env(CORNERS) 0]
+set balance_cell BUFx4_ASAP7_75t_L
+set balance_tolerance 8.0
+
+# Find each gate's registers, through buffers.
+set gate_groups {}
+set gate_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[$iterm getMTerm] getName] ne "CLK"} continue
+  set inst [$iterm getInst]
+  set group {}
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      if {[dict exists $register_clock_pins [$load getId]]} {
+        lappend group [$load getId]
+      } elseif {[dict exists $buffer_masters [[[$load getInst] getMaster] getName]]} {
+        lappend nets [[[$load getInst] getFirstOutput] getNet]
+      }
+    }
+  }
+  if {![llength $group]} continue
+  dict set gate_groups [$inst getName] $group
+  dict set gate_pins [$inst getName] $pin
+}
+puts "post_cts: [dict size $gate_groups] clock gates drive registers"
+
+# Return {gates {gate {clock mean}} ungated {clock mean}} in ps at one corner.
+proc group_latencies {gate_groups corner} {
+  set found {}
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set latency {}
+    dict for {pin corners} $pins {
+      if {[dict exists $corners $corner]} {
+        dict set latency [[sta::sta_to_db_pin $pin] getId] [expr {1e12 * [dict get $corners $corner]}]
+      }
+    }
+    set gated {}
+    dict for {gate group} $gate_groups {
+      set times {}
+      foreach id $group {
+        if {[dict exists $latency $id]} { lappend times [dict get $latency $id] }
+      }
+      if {![llength $times]} continue
+      dict set found gates $gate [list $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+      foreach id $group { dict set gated $id 1 }
+    }
+    set times {}
+    dict for {id time} $latency {
+      if {![dict exists $gated $id]} { lappend times $time }
+    }
+    if {[llength $times]} {
+      dict set found ungated $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  return $found
+}
+
+proc report_groups {found added} {
+  dict for {clock mean} [dict get $found ungated] {
+    set means {}
+    dict for {gate entry} [dict get $found gates] {
+      if {[lindex $entry 0] eq $clock} { lappend means [lindex $entry 1] }
+    }
+    if {![llength $means]} continue
+    puts [format "post_cts: %s ungated mean %.1f ps, gated group means %.1f to %.1f ps, %d buffers added" \
+      $clock $mean [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $added]
+  }
+}
+
+# Add one buffer ahead of each early gate per round, and measure again.
+set added 0
+for {set round 1} {$round <= 12} {incr round} {
+  set found [group_latencies $gate_groups $balance_corner]
+  report_groups $found $added
+  set early {}
+  dict for {gate entry} [dict get $found gates] {
+    lassign $entry clock mean
+    if {![dict exists $found ungated $clock]} continue
+    if {$mean < [dict get $found ungated $clock] - $balance_tolerance} { lappend early $gate }
+  }
+  puts "post_cts: balance round $round, [llength $early] early gates"
+  if {![llength $early]} break
+  foreach gate $early {
+    lassign [[$block findInst $gate] getLocation] x y
+    incr added
+    insert_buffer -buffer_cell $balance_cell -load_pins [dict get $gate_pins $gate] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_balance_$added -net_name clock_balance_net_$added
+  }
+  estimate_parasitics -placement
+}
+report_groups [group_latencies $gate_groups $balance_corner] $added
+
+# Legalize the new buffers and read the budgets again from the new mean.
+detailed_placement
+estimate_parasitics -placement
+source $::env(CLOCK_TREE_SDC)
+
 # tree report
 # Give insertion as the registers' mean arrival, the reference of every port budget.
 foreach clock [all_clocks] {
