@@ -6,3 +6,15 @@
 # placed design overflowed by 120,526, 82,298 of it on M3, and with 90% above M3 by 19,100
 # (run r10).
 set_global_routing_layer_adjustment M4-M7 0.10
+
+# Take the tree's non-default rules off the clock nets. Under congestion the router drops
+# them one net at a time and starts its rip-up rounds again after each, which kept run r10
+# in global routing for over an hour, as it did run r09.
+set rules 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rules
+  }
+}
+puts "global_route: took the non-default rule off $rules nets"
