@@ -18,3 +18,14 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "global_route: took the non-default rule off $rules nets"
+
+# Pass -allow_congestion to the incremental routes too. The flow gives it to the main route
+# only, so its later -end_incremental call stopped the stage with GRT-0116 on the overflow
+# that the main route had been allowed to leave (run r10).
+if {[info commands ::grt_global_route] eq ""} {
+  rename ::global_route ::grt_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} { lappend args -allow_congestion }
+    return [uplevel 1 [list ::grt_global_route {*}$args]]
+  }
+}
