@@ -90,6 +90,177 @@ foreach entry $::macro_clock_pins {
 detailed_placement
 estimate_parasitics -placement
 
+# scan chain order by clock leaf
+# Placement stitched each chain by location before the tree existed, so most hops joined
+# flops on different leaf nets, and hold repair then put a delay cell on 11,221 scan hops
+# (run r10). Keep each chain's flops, and order them leaf net by leaf net, so that a hop
+# crosses leaves only where its chain moves on to the next leaf.
+proc scan_next {net} {
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDFH* $master_name] && [[$load getMTerm] getName] eq "SI"} { return [list flop $inst] }
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set found [scan_next [[$inst getFirstOutput] getNet]]
+      if {[lindex $found 0] eq "flop"} { return $found }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { return [list end $net] }
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set found [scan_next [[$inst getFirstOutput] getNet]]
+      if {[lindex $found 0] eq "end"} { return [list end $net] }
+    }
+  }
+  return {}
+}
+
+proc leaf_order {flops} {
+  # Group the flops by the net at their clock pin.
+  set groups {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
+  }
+
+  # Visit the groups in a serpentine of their centres, in 10 um bands from south to north.
+  set keyed {}
+  dict for {leaf members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+      set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set band [expr {int($sum_y / [llength $members] / [ord::microns_to_dbu 10.0])}]
+    lappend keyed [list $band [expr {$band % 2 ? -$centre_x : $centre_x}] $members]
+  }
+
+  # Within a group, go to the nearest flop that is left.
+  set ordered {}
+  set last_x 0
+  set last_y 0
+  foreach entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {
+    set left [lindex $entry 2]
+    while {[llength $left]} {
+      set best 0
+      set best_distance -1
+      for {set i 0} {$i < [llength $left]} {incr i} {
+        lassign [lindex $left $i] inst x y
+        set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+        }
+      }
+      lassign [lindex $left $best] inst last_x last_y
+      lappend ordered $inst
+      set left [lreplace $left $best $best]
+    }
+  }
+  return $ordered
+}
+
+set hops_before 0
+set hops_after 0
+for {set chain 0} {$chain < 17} {incr chain} {
+  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set found [scan_next $in_net]
+  set start_net ""
+  set flops {}
+  set net $in_net
+  while {[lindex $found 0] eq "flop"} {
+    set inst [lindex $found 1]
+    if {$start_net eq ""} { set start_net [[$inst findITerm SI] getNet] }
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+    set found [scan_next $net]
+  }
+  if {[lindex $found 0] ne "end"} {
+    utl::error FLW 941 "chain $chain does not reach scan_out after [llength $flops] flops"
+  }
+  set end_net [lindex $found 1]
+
+  # A synchronizer's first stage stays just ahead of the flop that follows it now.
+  set kept {}
+  set ahead {}
+  for {set i 0} {$i < [llength $flops]} {incr i} {
+    set inst [lindex $flops $i]
+    if {[regexp {[./]stage1\$?[^./]*$} [$inst getName]] && $i + 1 < [llength $flops]} {
+      dict set ahead [[lindex $flops [expr {$i + 1}]] getName] $inst
+    } else {
+      lappend kept $inst
+    }
+  }
+  set order {}
+  foreach inst [leaf_order $kept] {
+    if {[dict exists $ahead [$inst getName]]} { lappend order [dict get $ahead [$inst getName]] }
+    lappend order $inst
+  }
+
+  # Count the hops between leaves, and connect each SI to the QN before it.
+  set previous_leaf ""
+  foreach inst $flops {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr hops_before }
+    set previous_leaf $leaf
+  }
+  set previous $start_net
+  set previous_leaf ""
+  foreach inst $order {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr hops_after }
+    set previous_leaf $leaf
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # Move the scan_out side from the old last flop to the new one.
+  set last_net [[[lindex $flops end] findITerm QN] getNet]
+  if {$end_net ne $last_net} {
+    utl::error FLW 942 "chain $chain ends through buffers that this step does not move"
+  }
+  foreach load [$end_net getITerms] {
+    set inst [$load getInst]
+    if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+        && [lindex [scan_next [[$inst getFirstOutput] getNet]] 0] eq "end"} {
+      $load disconnect
+      $load connect $previous
+    }
+  }
+  foreach bterm [$end_net getBTerms] {
+    $bterm disconnect
+    $bterm connect $previous
+  }
+}
+puts "post_cts: scan hops between clock leaves, $hops_before before and $hops_after after ordering"
+
+# Remove buffers left without loads. The resizer needs parasitics of the new connections
+# first, and remove_buffers strips every buffer when it is given no names.
+set unloaded {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [[$inst getFirstOutput] getNet]
+  if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+    lappend unloaded [$inst getName]
+  }
+}
+puts "post_cts: [llength $unloaded] buffers left without loads"
+estimate_parasitics -placement
+if {[llength $unloaded]} { remove_buffers {*}$unloaded }
+
 # port budgets
 # Read the constraints again now that the tree is built, so that every port budget counts
 # from the registers' mean clock arrival at each corner.
