@@ -140,7 +140,9 @@ mode       ``scan_en``  clocks
 Scan is full scan with 16 chains in the core domain (``scan_in[15:0]``,
 ``scan_out[15:0]``) and one in the fabric domain (bit 16). Chains are
 stitched after global placement, by location, and no chain ends on the first
-stage of a synchronizer. The clock gates are the kit's ICG with the test
+stage of a synchronizer. After the clock tree, each chain keeps its flops but
+is ordered leaf net by leaf net, so that few scan hops cross between clock
+leaves and need hold cells. The clock gates are the kit's ICG with the test
 enable tied to ``scan_en``. Each core chain holds one sixteenth of the core
 flops, which is set from the first synthesis.
 
@@ -375,6 +377,15 @@ clock pins hang on the register tree, so macros and registers see one
 insertion delay and the hold cells on macro inputs stay near one per input.
 The ``fab_clk`` tree serves only the AHB slave and the crossing at the east
 end of the south band.
+
+The tree builder gives each clock gate a tree of its own below it and
+balances the gates against the registers only coarsely. After the tree, a
+buffer is added ahead of each gate whose registers arrive more than 8 ps
+before the ungated registers' mean at the slow corner, until none is early.
+Groups that arrive late are left, so the spread is from about 8 ps early to
+45 ps late (run r10). A gate's own clock pin still sees its clock about 260 ps
+before the registers' mean, so a gate enable must come from registers (design
+review R31).
 
 RTL freeze
 ----------
