@@ -71,13 +71,13 @@ export CLOCK_TREE_SDC = $(FLOW_SDC)
 
 # routing and final report
 # Global routing gets five rip-up rounds and hands what is left to the detailed router, which
-# stops after ten rounds. On this design a round of either took minutes, and the rounds after
+# stops after five rounds. On this design a round of either took minutes, and the rounds after
 # the fifth removed little (runs r07, r09, r10). Timing is repaired after the clock tree; the
 # repair at global routing is skipped, because its own rounds of incremental routing would
 # double the stage's time.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 10
+export DETAILED_ROUTE_END_ITERATION = 5
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/timing_report.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/timing_report.tcl

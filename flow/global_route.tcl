@@ -19,13 +19,17 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "global_route: took the non-default rule off $rules nets"
 
-# Pass -allow_congestion to the incremental routes too. The flow gives it to the main route
-# only, so its later -end_incremental call stopped the stage with GRT-0116 on the overflow
-# that the main route had been allowed to leave (run r10).
+# Skip the flow's incremental routes, which follow a power recovery that this flow leaves
+# off and so have nothing to route. With overflow left by the main route, -end_incremental
+# first stopped the stage with GRT-0116, and with -allow_congestion added it left no routes
+# for the parasitics estimate after it (EST-0005, run r10).
 if {[info commands ::grt_global_route] eq ""} {
   rename ::global_route ::grt_global_route
   proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} { lappend args -allow_congestion }
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+      puts "global_route: skipped global_route $args"
+      return
+    }
     return [uplevel 1 [list ::grt_global_route {*}$args]]
   }
 }
