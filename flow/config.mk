@@ -78,6 +78,10 @@ export CLOCK_TREE_SDC = $(FLOW_SDC)
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# The kit has no antenna diode cell, so antenna repair after global routing has nothing to
+# insert, and on a route left with overflow it dropped the routes (EST-0005, run r10).
+export SKIP_ANTENNA_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 5
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/timing_report.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/timing_report.tcl
