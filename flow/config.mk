@@ -80,8 +80,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # The kit has no antenna diode cell, so antenna repair after global routing has nothing to
-# insert, and on a route left with overflow it dropped the routes (EST-0005, run r10).
+# insert, and on a route left with overflow it dropped the routes (EST-0005, run r10). After
+# detailed routing each repair round would run the detailed router again, so antenna
+# violations are left to the reports there too.
 export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 5
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/timing_report.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/timing_report.tcl
