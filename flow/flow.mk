@@ -112,9 +112,9 @@ ROUTE_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_A
 # placement steps, so they are given to the route stages alone. Setup repair takes the worst
 # path only and skips last-gasp sizing: with about 20,000 failing endpoints after placement, a
 # full TNS repair runs for hours and last gasp stalls on endpoints that it cannot improve.
-# Hold is repaired to 5 ps beyond the constraints' uncertainty. Scan hops within one clock leaf
-# have 10 to 30 ps of hold slack at the fast corner, so a 15 ps margin put a delay cell on
-# about 4,600 of them (run r10). The stock metrics reports
+# Hold is repaired to 5 ps beyond the constraints' uncertainty. Half of the scan hops have 10 to
+# 30 ps of hold slack at the fast corner with ideal clocks, so a 15 ps margin put a delay cell
+# on 4,614 hops within one clock leaf (run r10). The stock metrics reports
 # are skipped, because on this design one ran for over 15 minutes without ending.
 ROUTE_REPAIR := TNS_END_PERCENT=0 SKIP_LAST_GASP=1 HOLD_SLACK_MARGIN=5 SKIP_REPORT_METRICS=1
 

@@ -170,3 +170,33 @@ routing overflow (GPL-0041) at the end of global placement. The record of each r
      - not run
      - 110,963 with 13,546 hold cells
      - 42,461 with macros (69%)
+   * - `r10 probe <r10_routed_first_pass.rst>`_
+     - 77b4248, EPOCHS 1
+     - one-pass global route of the placed database, 25% and 10% kept back on M4 to M7
+     - not timed
+     - not timed
+     - not timed
+     - 120,526 and 19,100 (global route)
+     - not run
+     - 79,243 synthesized
+     - rows 49% full
+   * - `r10 <r10_routed_first_pass.rst>`_
+     - 77b4248, EPOCHS 1
+     - clock tree with balanced gated groups, repair, global routing; detailed routing not ended
+     - -223.9 at global routing
+     - -99.6 at global routing
+     - -50.3 at global routing
+     - 7,534 (global route, five rounds)
+     - not run
+     - 105,115 with 13,400 hold cells
+     - 16,082 in standard cells
+   * - `r10 CTS probe <r10_routed_first_pass.rst>`_
+     - 77b4248, EPOCHS 1
+     - clock tree and repair on r10's placement, scan order by clock leaf, 5 ps hold margin
+     - -227.1 after the tree
+     - -50.6 after the tree
+     - -28.4 after the tree
+     - not run
+     - not run
+     - 4,153 hold cells
+     - not read
