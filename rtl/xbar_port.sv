@@ -183,11 +183,14 @@ module xbar_port
   end
 
   // Write the pins into the entry at the allocation pointer
+  // The entry at the pointer is free whenever accept is set, so it loads the pins in
+  // every such cycle until a request takes it. The gate enable then comes from
+  // registers alone, because req_valid arrives too late for the gate's early clock.
   // A fence also lands in that entry but leaves the pointer, so the entry stays free.
   assign pin_word = {req_op, req_id, req_addr[39:5], req_mask, req_data};
 
   for (genvar k = 0; k < BUF_ENTRIES; k++) begin : g_entry
-    assign entry_load[k] = req_valid & accept & alloc_ptr[k];
+    assign entry_load[k] = accept & alloc_ptr[k];
 
     clock_gate u_gate (
       .clk     (core_clk),
