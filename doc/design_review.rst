@@ -8,7 +8,8 @@ the design's own hazards. Every finding below comes with the case that fails.
 R1 to R15 were found in the plan. R16 to R25 were found later, in the unit
 boundaries, in the floorplan arithmetic of `Specification and plan
 <plan.rst>`_ and in the first synthesis of the units. R26 to R30 come from a
-second reading of the plan against the requirements, after the RTL existed.
+second reading of the plan against the requirements, after the RTL existed,
+and R31 from the timing of the first clock tree with balanced gated groups.
 Each was run as a directed case on the design as it stood, and the design
 was changed only where the case failed. Each finding names the testbench run (``test=...``) or the flow
 run that covers it. A change to the architecture gets the same review and a
@@ -259,8 +260,9 @@ new row.
        holds for ``req_valid`` and the request buffer's allocation pointer.
      - low
      - ``mem_req_ready`` enables the request register and the queue's
-       advance directly, and ``req_valid`` drives the entry clock-gate
-       enables and the allocation pointer, one or two gates each. Data pins
+       advance directly, and ``req_valid`` drives the allocation pointer
+       and the credit state, one or two gates each (the entry clock-gate
+       enables no longer see it, see R31). Data pins
        still go straight to flops. The port budgets leave 520 ps and 320 ps
        for these gates.
      - placed timing run (port paths) and ``test=backpressure``
@@ -327,3 +329,15 @@ new row.
        turnaround of three cycles (measured 32.00 at one, two and three, and
        28.46 at four), and the interface now states that limit.
      - ``test=workload +turnaround=3``
+   * - R31
+     - After the clock tree of run r10, ``xbar0_req_valid`` reached the
+       entry clock-gate enables 223.9 ps late at the slow corner. A gate's
+       clock arrives about 260 ps before the registers' mean, against which
+       the 650 ps input budget counts, and the gate needs 71.5 ps of setup,
+       so even a pin with no logic behind it would miss.
+     - high
+     - Fixed. The entry at the allocation pointer is free whenever
+       ``accept`` is set, so its gate is enabled by ``accept`` and the
+       pointer alone and the entry follows the pins until a request takes
+       it.
+     - bench (all runs), and the timing of the next flow run

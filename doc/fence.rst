@@ -14,6 +14,9 @@ Request port
 A request is captured from the pins at edge *n* straight into the buffer entry
 at the allocation pointer. Every entry has its own clock gate (``clock_gate``,
 test enable on ``scan_en``), so no multiplexer sits between a pin and its flop.
+The gate of the entry at the allocation pointer is open in every cycle in which
+``req_credit`` has left the crossbar a credit, because that entry is then free,
+so the entry follows the pins until a request takes it.
 A small copy of the request (valid, op, id, address bits 39:5, the entry used)
 is registered at the same edge, and the port checks and reports it from that
 copy in the next cycle.
@@ -250,10 +253,11 @@ therefore belongs to a fence sent after the reset.
 Timing
 ------
 
-The request pins go to flop inputs only. The entry clock-gate enables, the
-allocation pointer and the credit state are the only logic on a pin's path,
-one or two gates each, with the other inputs of those gates taken from
-registers. The response pins and ``req_credit`` come straight from registers.
+The request pins go to flop inputs only. The allocation pointer and the
+credit state are the only logic on a pin's path, one or two gates each, with
+the other inputs of those gates taken from registers. The entry clock-gate
+enables come from registers alone, since a gate's clock arrives well before
+the registers' mean, against which the port budgets count. The response pins and ``req_credit`` come straight from registers.
 
 Inside the tracker, the longest paths are the counter update from ``ev_id``
 and ``merge_id`` and the arbiter from the ready register to ``pending``. The
