@@ -394,7 +394,8 @@ The RTL is frozen from commit 77b4248 on (eight request entries and the set
 hash of findings R28 and R30). From then on an RTL change needs a reason from
 a report, a review or a failing test, written in its commit message, and the
 benches' coverage of lines and branches is checked in CI with the other
-function checks.
+function checks. One change has been made since, for design review R31: the
+request entries' clock gates take their enable from registers alone.
 
 Revision
 --------
