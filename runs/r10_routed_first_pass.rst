@@ -156,6 +156,24 @@ fab_clk hold       ``u_cross.mask_bundle1_q[5]`` D (fast)                  +6.2 
 
 Setup TNS is -99.6 ns.
 
+Detailed routing
+----------------
+
+A first start with five rounds was stopped in its first round, to leave time
+for the rest of the flow. Because the RTL had changed by then (R31), ``make``
+would have synthesized again, so detailed routing was started again from
+``5_1_grt.odb`` with the flow's own step target (``do-5_2_route``) and one
+round (``DETAILED_ROUTE_END_ITERATION=1`` on the command line). Its first
+30% took 19 minutes and reported 22,602 violations:
+
+::
+
+  [INFO DRT-0195] Start 0th optimization iteration.
+      Completing 30% with 22602 violations.
+
+The round had not ended when the session stopped, so there is no routed
+database from r10.
+
 Scan order and hold margin, measured after the run
 --------------------------------------------------
 
