@@ -171,7 +171,7 @@ round (``DETAILED_ROUTE_END_ITERATION=1`` on the command line). Its first
   [INFO DRT-0195] Start 0th optimization iteration.
       Completing 30% with 22602 violations.
 
-The round had not ended when the session stopped, so there is no routed
+The round was stopped unfinished, so there is no routed
 database from r10.
 
 Scan order and hold margin, measured after the run
