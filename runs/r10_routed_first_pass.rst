@@ -163,16 +163,20 @@ A first start with five rounds was stopped in its first round, to leave time
 for the rest of the flow. Because the RTL had changed by then (R31), ``make``
 would have synthesized again, so detailed routing was started again from
 ``5_1_grt.odb`` with the flow's own step target (``do-5_2_route``) and one
-round (``DETAILED_ROUTE_END_ITERATION=1`` on the command line). Its first
-30% took 19 minutes and reported 22,602 violations:
+round (``DETAILED_ROUTE_END_ITERATION=1`` on the command line). The round
+began at 15:08 and reached 70% at 15:53, beside the CI run of the same
+commit for its first half hour:
 
 ::
 
   [INFO DRT-0195] Start 0th optimization iteration.
       Completing 30% with 22602 violations.
+      Completing 60% with 39056 violations.
+      Completing 70% with 39056 violations.
 
-The round was stopped unfinished, so there is no routed
-database from r10.
+The round was stopped unfinished, so there is no routed database from r10.
+With 5_1_grt.odb saved, the next start of detailed routing needs neither the
+tree nor global routing again, as long as their inputs are unchanged.
 
 Scan order and hold margin, measured after the run
 --------------------------------------------------
