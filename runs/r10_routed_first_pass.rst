@@ -175,8 +175,6 @@ commit for its first half hour:
       Completing 70% with 39056 violations.
 
 The round was stopped unfinished, so there is no routed database from r10.
-With 5_1_grt.odb saved, the next start of detailed routing needs neither the
-tree nor global routing again, as long as their inputs are unchanged.
 
 Scan order and hold margin, measured after the run
 --------------------------------------------------
