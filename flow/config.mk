@@ -71,8 +71,9 @@ export CLOCK_TREE_SDC = $(FLOW_SDC)
 
 # routing and final report
 # Global routing gets five rip-up rounds and hands what is left to the detailed router, which
-# stops after five rounds. On this design a round of either took minutes, and the rounds after
-# the fifth removed little (runs r07, r09, r10). Timing is repaired after the clock tree; the
+# stops after three rounds. On this design a global round took minutes and the rounds after
+# the fifth removed little (runs r07, r09, r10); the first detailed round alone ran for over
+# 45 minutes at 8 threads (run r10), and violations left after the third are for the ECO stage. Timing is repaired after the clock tree; the
 # repair at global routing is skipped, because its own rounds of incremental routing would
 # double the stage's time.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
@@ -85,6 +86,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # violations are left to the reports there too.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export DETAILED_ROUTE_END_ITERATION = 5
+export DETAILED_ROUTE_END_ITERATION = 3
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/timing_report.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/timing_report.tcl
