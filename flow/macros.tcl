@@ -57,12 +57,15 @@ set data_y [snap_y [expr {$core_y + $south_band + $halo}]]
 set tag_y [snap_y [expr {$core_top - $tag_height}]]
 set valid_y [snap_y [expr {$core_top - $valid_height}]]
 
-# Place the 16 data macros as eight facing pairs, four to a pipe, with a logic column
-# in the middle of each pipe's half. In a pair the low macro is mirrored (MY) so that
-# both pin edges face the wire-only channel. Pairs stand back to back with a small gap,
-# and each pipe's column between its second and third pair carries the traffic between
-# the bands and holds the cells next to those pairs' pins. The width left over goes to a
-# wire-only channel between the pipes, under the memory port's traffic to both pipes.
+# Place the 16 data macros as eight pairs, four to a pipe, with a logic column in the
+# middle of each pipe's half. In the outer pairs the low macro is mirrored (MY) so that
+# both pin edges face the wire-only channel. In the two pairs beside the column, the
+# macro next to the column faces it, since with both facing the channel the wires of
+# both crossed that macro on M6 and overflowed there (run r10). Pairs stand back to
+# back with a small gap, and each pipe's column between its second and third pair
+# carries the traffic between the bands and holds the cells next to those pairs' pins.
+# The width left over goes to a wire-only channel between the pipes, under the memory
+# port's traffic to both pipes.
 set pair_width [expr {2 * $data_width + $channel}]
 set back_gap 0.54
 set column 12.528
@@ -81,11 +84,13 @@ foreach pipe {0 1} {
   foreach pair {0 1 2 3} {
     set low [dict get $macros $pipe/u_data[expr {2 * $pair}]]
     set high [dict get $macros $pipe/u_data[expr {2 * $pair + 1}]]
-    put $low $x $data_y MY
+    # The macro beside a logic column turns its pins to the column, so that its own wires
+    # cross no macro and the pair's channel serves only its partner.
+    put $low $x $data_y [expr {$pair == 2 ? "R0" : "MY"}]
     set channel_x [expr {$x + $data_width}]
     set x [snap_x [expr {$channel_x + $channel}]]
     lappend channels [list $channel_x $x]
-    put $high $x $data_y R0
+    put $high $x $data_y [expr {$pair == 1 ? "MY" : "R0"}]
     set x [expr {$x + $data_width}]
     if {$pair == 1} {
       lappend columns [list [expr {$x + $halo}] [expr {$x + $halo + $column}]]
