@@ -210,8 +210,15 @@ south       12.04 um  memory queue and ``mem_port`` at the centre, AHB slave and
                       the east end
 ==========  ========  ========================================================================
 
-In the data row each pair faces its pins into a shared 3 um channel, the low
-macro at MY and the high one at R0. Each pipe's half holds two pairs, its
+In the data row each outer pair faces its pins into a shared 3 um channel,
+the low macro at MY and the high one at R0. In the two pairs beside each logic
+column, the macro next to the column faces its pins into the column instead,
+so that its own wires cross no macro and only its partner uses the channel.
+With every pair facing its channel, the wires of both macros of the inner pair
+and of the outer pair crossed the macro beside the column on M6, and global
+routing left 7,174 horizontal overflow there (run r10); a one-pass route of
+the placed design overflowed horizontally by 2,757 with the old orientations
+and by 568 with the new ones (run r11). Each pipe's half holds two pairs, its
 logic column and two more pairs, and pairs stand back to back 0.54 um apart,
 a gap that holds no row. The column (12.53 um of rows between two halos)
 joins the bands in the middle of the pipe's macros, carries the traffic
