@@ -141,3 +141,16 @@ route: cts
 
 gds: route
 	$(ORFS_ROUTE) finish
+
+# Pictures of the routed design: the signal metals from the final GDS, and the overflowing
+# gcells of global routing over the macros' outlines.
+.PHONY: routed-image congestion-image
+
+routed-image: gds
+	FINAL_GDS=$(FLOW_RESULTS)/6_final.gds ROUTED_IMAGE=$(FLOW_WORK)/llc_slice_routed.png \
+	  klayout -zz -r flow/save_routed_image.py
+
+congestion-image: route
+	PLACED_ODB=$(PLACED_ODB) FLOW_WORK=$(FLOW_WORK) openroad -exit -no_splash flow/save_image.tcl
+	FLOW_WORK=$(FLOW_WORK) CONGESTION_REPORT=$(FLOW_WORK)/reports/asap7/llc_slice/base/congestion.rpt \
+	  klayout -zz -r flow/congestion_image.py
