@@ -72,3 +72,26 @@ input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.2]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# inputs that the specification leaves unread (doc/interface.rst, doc/registers.rst)
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "xbar0_req_addr[0]", "xbar0_req_addr[1]", "xbar0_req_addr[2]", "xbar0_req_addr[3]", "xbar0_req_addr[4]", "xbar1_req_addr[0]", "xbar1_req_addr[1]", "xbar1_req_addr[2]", "xbar1_req_addr[3]", "xbar1_req_addr[4]"]
+reason = "request addresses are half-line addresses with bits [4:0] ignored; the slave decodes a transfer from htrans[1] alone; every writable register field lies in hwdata[7:0]"
+
+# clock-domain crossings (doc/registers.rst, the register crossing)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cross.err_ack_q", "u_cross.err_req_q", "u_cross.flush_ack_q", "u_cross.flush_req_q", "u_cross.mask_ack_q", "u_cross.mask_req_q"]
+reason = "four-phase request and acknowledge levels of the way-mask, flush and error handshakes, each into a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cross.mask_bundle0_q", "u_cross.mask_bundle1_q"]
+to = ["u_cross.way_mask0", "u_cross.way_mask1"]
+reason = "way-mask bundle, loaded in the fabric only while no request is out and taken by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cross.bundle_bits_q", "u_cross.fab_err_code", "u_cross.fab_err_id", "u_cross.fab_err_addr"]
+reason = "error bundle, held in the core from the request until the acknowledge returns, and taken by the fabric only while the synchronized request is high (err_take)"
