@@ -32,7 +32,7 @@ for number, colour in metals:
     properties.fill_color = colour
     properties.frame_color = colour
     properties.dither_pattern = 0
-    properties.transparent = True
+    properties.transparent = False
     view.insert_layer(view.end_layers(), properties)
 
 # Draw the macros' boundary layer as outlines
