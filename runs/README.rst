@@ -200,3 +200,23 @@ routing overflow (GPL-0041) at the end of global placement. The record of each r
      - not run
      - 4,153 hold cells
      - not read
+   * - `r11 probe <r11_routed_signoff.rst>`_
+     - 533f5d9 (R31), EPOCHS 1
+     - one-pass global route of the placed database, macros beside the columns turned to face them and not
+     - not timed
+     - not timed
+     - not timed
+     - 17,387 turned, 21,397 not (global route)
+     - not run
+     - 79,855 synthesized
+     - not read
+   * - `r11 <r11_routed_signoff.rst>`_
+     - 533f5d9 (R31), EPOCHS 1
+     - routed GDS and a whole ``make signoff`` run (83354b2)
+     - -196.2 routed (signoff, SS)
+     - -65.9 routed (signoff, SS)
+     - -67.1 routed (signoff, SS)
+     - 5 (global route, five rounds)
+     - 115 after detailed routing; signoff: 85 routing, 2 DRC markers, 18 shorts
+     - 94,262 at global routing with 3,821 hold cells
+     - 14,888 in standard cells
