@@ -307,11 +307,16 @@ module llc_slice_tb;
   end
 
   // watch the register port during a fabric reset
+  // The slave samples fab_rst_n and updates its outputs on the rising edge, where this bench
+  // also drives the reset, so both are read on the falling edge: from the second falling edge
+  // with fab_rst_n low, the slave has sampled the reset on at least one rising edge. Read on
+  // the rising edge, the count and the outputs depended on the order in which the simulator
+  // ran the processes of one edge, and the final netlist of run r11 failed on that order.
   int fab_reset_edges;
 
   initial fab_reset_edges = 0;
 
-  always @(posedge fab_clk) begin
+  always @(negedge fab_clk) begin
     fab_reset_edges = fab_rst_n ? 0 : fab_reset_edges + 1;
     if (checks_on && fab_reset_edges >= 2) begin
       if (!ahb_hreadyout || ahb_hresp) fail("AHB slave not idle OKAY during the fabric reset");
