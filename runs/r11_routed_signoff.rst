@@ -102,15 +102,15 @@ Detailed routing
 3``, which runs rounds 0 to 3. The stage took 2 h 2 min at 12 threads, with a
 peak of 37.8 GB:
 
-=======  =============  ==========
-round    violations     time
-=======  =============  ==========
-pin access               7.6 min
-0        35,436         33.4 min
-1        5,117          44.8 min
-2        3,915          23.1 min
-3        115            10.9 min
-=======  =============  ==========
+============  =============  ==========
+round         violations     time
+============  =============  ==========
+pin access                   7.6 min
+0             35,436         33.4 min
+1             5,117          44.8 min
+2             3,915          23.1 min
+3             115            10.9 min
+============  =============  ==========
 
 The 115 left after round 3, by type and layer:
 
@@ -172,7 +172,8 @@ drc            2 markers of M4.S.1 at (87.78, 55.09) um
 lvs            7 shorts
 gatesim        ``test=fab_reset`` fails on the final netlist from every start
                (``err_irq`` is 1 during a fabric reset); it passes on the
-               synthesized netlist
+               synthesized netlist. A race in the bench, mended after the run
+               (below)
 =============  ===================================================================
 
 Passed: design, bench (16 runs), coverage, mutants, size, placement, grid,
@@ -183,6 +184,17 @@ parasitics. The 16 figures of the run are in ``runs/signoff.csv``, and the
 worst setup and hold path of each mode and corner in
 ``runs/r11_worst_paths.txt`` (written by ``scripts/worst_paths.py``).
 
+The fabric-reset failure of the gate-level run was a race in the bench. A
+probe of the failing run on the final netlist showed the reset driven low at
+the rising edge of 216.62 ns, ``err_irq``'s register loading 0 at the next
+rising edge, 219.12 ns, and the bench's check reading ``err_irq`` at that
+same edge before the register's update reached the port, while its edge count
+already included the edge at which the bench drove the reset. The check now
+reads the reset and the outputs on the falling edge of ``fab_clk``
+(``tb/llc_slice_tb.sv``). With that bench, ``signoff run --only gatesim`` on
+r11's netlists passed every run, and ``--only bench`` passed all 16 runs on
+the RTL; the whole sign-off run above still shows the failure.
+
 The worst setup path at SS runs from ``u_pipe1.p4_far_valid[0]`` through a
 BUFx3 to 44 loads and on to a NOR2x1 that drives 22 fF with a slew of 406 ps
 (377 ps of delay) before ``u_pipe1.p5_data[37]``. A cell that weak on a wire
@@ -191,3 +203,55 @@ after the clock tree. The hold misses at SS and FF are scan inputs of the
 memory port's write-back slots (``u_mem.u_share*.g_slot[*].data`` SI), from
 flops in the pipes' P3 write data, on hops that the clock tree stage
 repaired with placement parasitics.
+
+Own checks
+----------
+
+``make own-checks`` ran after the sign-off run, on r11's final netlist and
+database: 6 passed, 0 failed.
+
+- four-state check: 3 responses and 3 fills, no unknown sample on a control
+  output after reset.
+- crossing test: 11 passed, 0 failed, the five fault cases caught.
+- scan shift: 17 of 17 chains shift, 20,121 flops (Verilator, 348 s to
+  build); the damaged copy failed on chains 3 and 16 as intended.
+- target checks: starting utilization 48.0% (50 +- 3%), routed utilization
+  55.4% of the rows, die aspect 2.058, SLVT 7.1% of 94,262 instances, the east
+  13.12 um free of macros, halos and blockages; the damaged limits failed
+  every check as intended. At the slow corner with the extracted parasitics
+  the registers' clock arrivals have a mean of 667.2 ps, from 613.8 to
+  784.3 ps, and the macros' a mean of 665.7 ps, from 645.6 to 723.8 ps.
+
+``make signoff`` then ended with an error because the sign-off verdict was
+not a pass. From the start of synthesis to the end of the own checks the run
+took 4 h 28 min (synthesis to placement 34 min, clock tree 18 min, global
+routing 13 min, detailed routing 2 h 2 min, fill to GDS 11 min, sign-off 56
+min, own checks 14 min).
+
+Judgement and next steps
+------------------------
+
+Turning the macros beside the logic columns made the design routable: global
+routing went from 7,534 to 5 overflow, and detailed routing converged to 115
+violations in four rounds. The scan order by clock leaf and the 5 ps margin
+cut the hold cells to 3,821. What is left is timing and the last routing
+violations, which the flow does not yet touch after routing. The next changes
+that this run calls for:
+
+- A repair stage on the routed database (global route incremental,
+  ``repair_design`` and ``repair_timing`` at both corners with the routed
+  parasitics, detailed routing of the changed nets), saved as a database of
+  its own. The worst setup path at SS ends in a NOR2x1 driving 22 fF with a
+  406 ps slew, the slew check lists 1,092 pins at SS, and the hold misses on
+  the write-back slots' scan inputs were repaired with placement parasitics.
+- More detailed routing rounds, or a routing ECO of the nets with shorts: the
+  rounds after the first took 45, 23 and 11 minutes and ended with 115
+  violations, 18 of them shorts.
+- ``mem_req_ready`` still misses at TT (-17.8 ps into ``u_mem.mem_req_addr``);
+  design review R25 describes the skid buffer that would register it.
+- Hold cells on nets that also feed logic (86 drive a scan input and logic):
+  a scan input that shares its net with logic can get a delay cell of its own
+  at the pin, so that hold repair leaves the logic branch alone.
+- Skew at three port registers (84.1 ps at SS against 50 ps): the worst,
+  ``u_mem.u_share1.g_slot[3].data[107]``, is clocked at 711.4 ps against a
+  mean of 627.3 ps.
