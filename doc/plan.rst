@@ -389,8 +389,10 @@ The tree builder gives each clock gate a tree of its own below it and
 balances the gates against the registers only coarsely. After the tree, a
 buffer is added ahead of each gate whose registers arrive more than 8 ps
 before the ungated registers' mean at the slow corner, until none is early.
-Groups that arrive late are left, so the spread is from about 8 ps early to
-45 ps late (run r10). A gate's own clock pin still sees its clock about 260 ps
+Groups that arrive late are left, so the spread is from about 7 ps early to
+50 ps late (run r11, placement parasitics). On the routed design of run r11,
+with extracted parasitics at the slow corner, the registers' clock arrives
+from 613.8 to 784.3 ps with a mean of 667.2 ps. A gate's own clock pin still sees its clock about 260 ps
 before the registers' mean, so a gate enable must come from registers (design
 review R31).
 
