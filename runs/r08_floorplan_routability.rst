@@ -47,11 +47,17 @@ V2      V1 at placement density 0.65 instead of 0.60                  424,127   
 V4      one logic column per pipe, crossbar pins spread, 24 um band   487,086    2.39 mm     98.3%   82.1%
 V5      V4 with the 14 um south band                                  193,522    2.07 mm     78.6%   64.6%
 V6      V5 with the data macros mirrored so the read pins face north  243,533    2.13 mm     82.1%   67.4%
-V7      V5 with a 13 um wire-only channel between the pipes, and the  98,389     1.97 mm     68.5%   60.7%
-        core 12.42 um wider (357.966 x 172.8 um)
-V8      V7 with 15 um kept clear for the revision strip, which leaves  105,600    1.96 mm     68.8%   59.7%
-        an 11.18 um centre channel
+V7      V5 with a 13 um wire-only channel between the pipes, and      98,389     1.97 mm     68.5%   60.7%
+        the core 12.42 um wider (357.966 x 172.8 um)
+V8      V7 with 15 um kept clear for the revision strip, which        105,600    1.96 mm     68.8%   59.7%
+        leaves an 11.18 um centre channel
 ======  ============================================================  =========  ==========  ======  ======
+
+.. image:: ../doc/images/llc_slice_placed.png
+   :width: 600
+
+The placed design of V8 (``make flow-image``), with every pair of data macros
+facing its own channel.
 
 Overflow is the total over M2 to M7 in gcell units (GRT-0096), wirelength the
 router's total (GRT-0018). The band densities after placement were 48%, 52%

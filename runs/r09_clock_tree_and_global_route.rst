@@ -23,14 +23,14 @@ detailed placement used it (the flow reads its settings at every stage).
 Clock tree
 ----------
 
-============================================  ==================  ==================
-figure                                        slow                fast
-============================================  ==================  ==================
-``core_clk`` mean insertion delay (registers)  582.6 ps            351.3 ps
-``fab_clk`` mean insertion delay               286.5 ps            180.3 ps
-macro clock pins, latest arrival               634 to 656 ps
-``core_clk`` latency range (report_clock_skew) 265.1 to 688.6 ps
-============================================  ==================  ==================
+===============================================  ==================  ==================
+figure                                           slow                fast
+===============================================  ==================  ==================
+``core_clk`` mean insertion delay (registers)    582.6 ps            351.3 ps
+``fab_clk`` mean insertion delay                 286.5 ps            180.3 ps
+macro clock pins, latest arrival                 634 to 656 ps
+``core_clk`` latency range (report_clock_skew)   265.1 to 688.6 ps
+===============================================  ==================  ==================
 
 The 22 macro clock pins hang on twins of the nearest register-tree leaf (4.7
 to 22.2 um away) and arrive within the registers' spread. The tree builder

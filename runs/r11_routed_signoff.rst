@@ -33,6 +33,16 @@ The vertical overflow of a one-pass route is removed by the rip-up rounds
 (run r10); the horizontal overflow over the macros was what those rounds left.
 The run went on with the turned macros.
 
+.. image:: ../doc/images/llc_slice_congestion.png
+   :width: 600
+
+Overflowing gcells after the five rip-up rounds of global routing in run r10,
+with every pair facing its channel (7,534 overflow in total, almost all
+horizontal on M4 and M6). Yellow, orange and red stand for an overflow of 1,
+2 to 3, and 4 or more. The overflow lay over the macros on either side of each
+logic column, where the wires from the macro pins to the column could use
+only M6.
+
 Clock tree and repair
 ---------------------
 
@@ -97,6 +107,13 @@ request entries (``u_xbar0.g_entry[0].word[46]`` D), as in r10.
 
 Detailed routing
 ----------------
+
+.. image:: ../doc/images/llc_slice_routed.png
+   :width: 600
+
+The routed design from r11's GDS (``make routed-image``): M2 grey, M3 green,
+M4 blue, M5 yellow, M6 red, M7 violet.
+
 
 ``DETAILED_ROUTE_END_ITERATION = 3`` gives ``detailed_route -droute_end_iter
 3``, which runs rounds 0 to 3. The stage took 2 h 2 min at 12 threads, with a
