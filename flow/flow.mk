@@ -154,3 +154,21 @@ congestion-image: route
 	PLACED_ODB=$(PLACED_ODB) FLOW_WORK=$(FLOW_WORK) openroad -exit -no_splash flow/save_image.tcl
 	FLOW_WORK=$(FLOW_WORK) CONGESTION_REPORT=$(FLOW_WORK)/reports/asap7/llc_slice/base/congestion.rpt \
 	  klayout -zz -r flow/congestion_image.py
+
+# Hand-off views of the routed design in build/flow/views: GDS, abstract LEF, a Liberty timing
+# model for each corner, netlist, SPEF and SDC. Each Liberty view is written by a session that
+# loads its corner alone, since with several corners loaded the fast view takes the slow
+# corner's delays.
+VIEWS := $(FLOW_WORK)/views
+.PHONY: views
+
+views: gds
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS_ROUTE) CORNERS=$$corner do-generate_abstract; \
+	  test -s $(FLOW_RESULTS)/llc_slice_$$corner.lib; \
+	  cp $(FLOW_RESULTS)/llc_slice_$$corner.lib $(VIEWS)/; \
+	done
+	cp $(FLOW_RESULTS)/llc_slice.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
+	  $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/
+	ls -l $(VIEWS)
