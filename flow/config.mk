@@ -71,9 +71,9 @@ export CLOCK_TREE_SDC = $(FLOW_SDC)
 
 # routing and final report
 # Global routing gets five rip-up rounds and hands what is left to the detailed router, which
-# stops after three rounds. On this design a global round took minutes and the rounds after
-# the fifth removed little (runs r07, r09, r10); the first detailed round alone ran for over
-# 45 minutes at 8 threads (run r10), and violations left after the third are for the ECO stage. Timing is repaired after the clock tree; the
+# runs its rounds 0 to 3 (-droute_end_iter 3). On this design a global round took minutes and
+# the rounds after the fifth removed little (runs r07, r09, r10). The four detailed rounds took
+# 2 h 2 min at 12 threads and left 115 violations (run r11). Timing is repaired after the clock tree; the
 # repair at global routing is skipped, because its own rounds of incremental routing would
 # double the stage's time.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl

@@ -4,7 +4,7 @@ r11: first routed design and whole sign-off run
 A ``make signoff RECORD=1 NUM_CORES=12 SIGNOFF_JOBS=8`` on a fresh checkout
 of commit 83354b2 with an empty ``build/``. It carries the RTL change of
 design review R31, the scan order by clock leaf and the 5 ps hold margin
-(7a8c89c), detailed routing limited to three rounds (3cf52e7) and the data
+(7a8c89c), detailed routing ended after round 3 (3cf52e7) and the data
 macros beside each logic column turned to face it (83354b2). A second
 checkout of 3cf52e7, with the old orientations, ran beside it through global
 placement for the comparison below and was then stopped.
