@@ -212,6 +212,11 @@ reads the reset and the outputs on the falling edge of ``fab_clk``
 r11's netlists passed every run, and ``--only bench`` passed all 16 runs on
 the RTL; the whole sign-off run above still shows the failure.
 
+A second whole sign-off run on r11's database, with the configuration,
+bench and pending list of commit 5a29d74 (without ``--record``, in a folder of
+its own), ended SIGNOFF OPEN: 22 checks passed, none failed, and open:
+routing, drc, lvs, slack, clocks, electrical.
+
 The worst setup path at SS runs from ``u_pipe1.p4_far_valid[0]`` through a
 BUFx3 to 44 loads and on to a NOR2x1 that drives 22 fF with a slew of 406 ps
 (377 ps of delay) before ``u_pipe1.p5_data[37]``. A cell that weak on a wire
