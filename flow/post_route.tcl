@@ -86,6 +86,66 @@ for {set round 1} {$round <= $::env(POST_ROUTE_VT_ROUNDS)} {incr round} {
   if {$count == 0} break
 }
 puts "post_route: $swapped cells swapped to a faster threshold voltage"
+
+# Vt swaps on the failing hold paths
+# Each round takes, on every path short of hold at either corner, the one data cell with the
+# most setup slack through it to the next slower threshold voltage, provided that slack is at
+# least 30 ps. Timing is updated between rounds, so a cell that the
+# earlier swaps have brought under the floor is not taken again. Flops, latches and clock
+# gates are not swapped.
+set ::slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+
+proc slower_master {master} {
+  set name [$master getName]
+  foreach {from to} $::slower {
+    if {[string match *$from $name]} {
+      set twin [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+      if {$twin ne "NULL" && [$twin getWidth] == [$master getWidth]
+          && [$twin getHeight] == [$master getHeight]} {
+        return $twin
+      }
+    }
+  }
+  return NULL
+}
+
+set hold_target $::env(HOLD_PIN_MARGIN)
+set setup_floor 30
+set slowed 0
+for {set round 1} {$round <= $::env(POST_ROUTE_VT_ROUNDS)} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 \
+               -endpoint_path_count 1 -slack_max $hold_target]
+  set chosen {}
+  foreach path_end $paths {
+    set best ""
+    set best_slack $setup_floor
+    foreach point [lrange [get_property $path_end points] 1 end] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      if {[get_property $pin is_port]} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} continue
+      if {[slower_master [$inst getMaster]] eq "NULL"} continue
+      set slack [get_property $pin slack_max]
+      if {$slack >= $best_slack} {
+        set best [$inst getName]
+        set best_slack $slack
+      }
+    }
+    if {$best ne ""} { dict set chosen $best 1 }
+  }
+  set count 0
+  foreach name [dict keys $chosen] {
+    set inst [$block findInst $name]
+    $inst swapMaster [slower_master [$inst getMaster]]
+    incr count
+  }
+  incr slowed $count
+  puts "post_route: hold Vt round $round, [llength $paths] paths under $hold_target ps, $count cells swapped"
+  report_worst_slack -min
+  if {$count == 0} break
+}
+puts "post_route: $slowed cells swapped to a slower threshold voltage"
 orfs_write_db $results/5_2_post_route.odb
 
 puts "post_route: timing after the swaps"
