@@ -545,8 +545,12 @@ added 1,807 cells was stopped by the kernel at 43 GB (run r11p). The stage
 after detailed routing (``flow/post_route.tcl``) therefore extracts the
 design at both corners and moves the data cells of failing setup paths to a
 faster threshold voltage, whose layout is the same. On r11's routed design it
-took setup from -196.2 to -108.5 ps with 2,679 swaps (run r11v). Hold and slew
-must be met before detailed routing. A repair stage on the routed database
+took setup from -196.2 to -108.5 ps with 2,679 swaps (run r11v). The stage
+then takes, on each path still short of hold at either corner by 2 ps of
+margin, the data cell with the most setup slack through it to the next slower
+threshold voltage, while that slack is at least 30 ps, and repeats with
+updated timing for up to ten rounds. Slew and the rest of hold must be met
+before detailed routing. A repair stage on the routed database
 that adds cells, with an incremental route of the changed nets, is not written
 yet.
 
