@@ -115,10 +115,11 @@ set slowed 0
 for {set round 1} {$round <= $::env(POST_ROUTE_VT_ROUNDS)} {incr round} {
   set paths [find_timing_paths -path_delay min -group_path_count 100000 \
                -endpoint_path_count 1 -slack_max $hold_target]
-  set chosen {}
+  # The cells of each path are listed before any setup slack is asked for, since that query
+  # updates the timing and frees the paths (a crash in PathExpanded on the first try).
+  set path_cells {}
   foreach path_end $paths {
-    set best ""
-    set best_slack $setup_floor
+    set cells {}
     foreach point [lrange [get_property $path_end points] 1 end] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} continue
@@ -126,9 +127,19 @@ for {set round 1} {$round <= $::env(POST_ROUTE_VT_ROUNDS)} {incr round} {
       set inst [[sta::sta_to_db_pin $pin] getInst]
       if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} continue
       if {[slower_master [$inst getMaster]] eq "NULL"} continue
-      set slack [get_property $pin slack_max]
+      lappend cells [list [$inst getName] [get_full_name $pin]]
+    }
+    lappend path_cells $cells
+  }
+  set chosen {}
+  foreach cells $path_cells {
+    set best ""
+    set best_slack $setup_floor
+    foreach cell $cells {
+      lassign $cell name pin_name
+      set slack [get_property [get_pins $pin_name] slack_max]
       if {$slack >= $best_slack} {
-        set best [$inst getName]
+        set best $name
         set best_slack $slack
       }
     }
