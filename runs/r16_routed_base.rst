@@ -121,7 +121,90 @@ r14 23,125 at 70%, and r11 ended round 1 at 5,117. The router held up to
     eolKeepOut           0   1413      0    547      0    693      0     60      0     12      0      0
 
 Round 2 took 19 min and left 6,106 (r11: 3,915). The run was stopped at the
-start of round 3, so no routed database of this run was written.
+start of round 3, so no routed database was written then.
+
+Detailed routing to the end
+---------------------------
+
+The build folder kept r16's global routing database, and ``make gds
+NUM_CORES=12`` at commit 6e6ed59, whose flow is that of 0f8f67f with the
+router's report after every round (e44068f), ran detailed routing again from
+it. Rounds 0 to 2 repeated the first attempt's counts exactly (44,929, 7,464
+and 6,106). The stage took 1 h 41 min and held up to 43.0 GB, and the router
+ended with no violation after round 7:
+
+=====  ==========  =======
+round  violations  elapsed
+=====  ==========  =======
+0      44,929      24 min 53 s
+1      7,464       31 min 56 s
+2      6,106       22 min 22 s
+3      384         11 min 37 s
+4      50          2 min 18 s
+5      10          2 min 0 s
+6      10          1 min 7 s
+7      0           3 min 48 s
+=====  ==========  =======
+
+::
+
+    round 3
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0     14      0      3      0
+    EOL                  0      8      0      5      0     10      0      0
+    Metal Spacing        1      6      0     57      0     20      0      2
+    Recheck              1     44      0     31      0      3      0      0
+    Short                0     24      2     20      0     19      1      3
+    eolKeepOut           0     36      0     28      0     43      0      3
+
+Total wire length 1,407,539 um, 1,237,590 vias. Round 2's 6,106 violations
+lay spread over the die in 20 um bins: the most, 404, at x = 120 to 140 um,
+y = 120 to 140 um, and 318 at x = 220 to 240, y = 120 to 140, both in the band
+between the data macro row and the north macros.
+
+After routing
+-------------
+
+The stage after routing (``flow/post_route.tcl``) extracted the design and
+read it at both corners:
+
+::
+
+    worst slack max -87.77        (mem_req_data[77], output, SS)
+    worst slack min -49.12        (u_mem.u_share1.g_slot[0].data[63] SI, FF)
+    tns max -4957.98
+    post_route: 473 slew and capacitance violations
+    post_route: 304 cells swapped to a faster threshold voltage
+    worst slack max -72.38
+
+The first try of the new hold swaps (commit 56cf888) stopped with a crash in
+``PathExpanded``: the setup slack query updated the timing and freed the
+paths. With the paths' cells listed first (commit b4580f8), ``make
+route-repair NUM_CORES=8`` ran the stage, fill, final report and GDS again
+from the routed database:
+
+::
+
+    post_route: hold Vt round 1, 2680 paths under 2 ps, 781 cells swapped
+    post_route: hold Vt round 2, 1620 paths under 2 ps, 394 cells swapped
+    ...
+    post_route: 1187 cells swapped to a slower threshold voltage
+    post_route: timing after the swaps
+    worst slack max -72.38
+    worst slack min -43.83
+    tns max -3084.13
+    post_route: 467 slew and capacitance violations
+
+The flow's final report after fill read setup -72.38 ps, hold -39.37 ps and
+TNS -4.16 ns. Setup read 34 to 50 ps worse after detailed routing than at
+global routing (-38.1 ps there), as in r11 (49.2 ps). The worst setup
+endpoints are ``mem_req_data[77]``, whose skid register's SDFHx1 drives
+34.9 fF with a 452 ps slew at SS through an earlier hold cell to the output
+buffer, and the head words of ``u_mem.u_share1`` (-72 to -31 ps), reached
+from ``u_pipe1.p4_far_data`` through a buffer tree of fanout 62. The worst
+hold endpoints at FF are slot words of ``u_mem.u_share1`` (-49.1 to -17 ps),
+whose gated group is clocked about 40 ps after their launching registers;
+616 paths kept no cell with 30 ps of setup slack to slow.
 
 ::
 
