@@ -76,11 +76,20 @@ signal          what the chip must provide
 ``scan_en``     0 in functional mode, 1 in shift mode with both clocks at 100 MHz
 ==============  =========================================================================
 
-The clock tree's insertion delay, as the registers' mean arrival, was 604.0 ps
-at SS and 363.7 ps at FF on ``core_clk``, and 320.4 ps and 202.8 ps on
-``fab_clk``, after the tree of run r12 with placement parasitics. On the
-routed design of run r11 the core registers' arrivals at SS were 613.8 to
-784.3 ps with a mean of 667.2 ps. The macros' clock pins hang on the register
+The clock tree's insertion delay, from the clock pin to the sinks, is given
+by the committed timing models of run r16's routed design (their
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, rising edge):
+
+==============  ==================  ==================
+clock           SS                  FF
+==============  ==================  ==================
+``core_clk``    517.5 to 681.7 ps   319.6 to 459.8 ps
+``fab_clk``     218.1 to 228.3 ps   142.9 to 149.6 ps
+==============  ==================  ==================
+
+The mean arrival at the ungated core registers was 608.3 ps at SS after r16's
+tree (placement parasitics); the spread to 681.7 ps comes from the late gated
+groups. The macros' clock pins hang on the register
 tree, so the chip sees one insertion delay for each clock.
 
 The slice registers ``core_rst_n`` twice before use and then clears its tag
@@ -165,19 +174,20 @@ the ports with the largest setup, hold and clock-to-output. Setup and hold and
 the clock-to-output with no outside load may differ by 0.5 ps, the Liberty
 file's rounding, and the clock-to-output at 10 fF by 16 ps.
 
-The largest differences on run r11v, each over the arcs of the sample, were
-these (the model less the block).
+The largest differences on the routed database of run r16, whose views are
+committed, each over the arcs of the sample, were these (the model less the
+block). Run r11v's models, on older RTL, read -8.53 and -12.25 ps at 10 fF.
 
 ======  ===================  ===================  =======================
 corner  setup and hold       clock-to-output,     clock-to-output, 10 fF
                              no load
 ======  ===================  ===================  =======================
-SS      0.00 ps (76 arcs)    0.00 ps (40 arcs)    -8.53 ps (40 arcs)
-FF      0.00 ps (76 arcs)    0.00 ps (40 arcs)    -12.25 ps (40 arcs)
+SS      0.00 ps (72 arcs)    0.00 ps (40 arcs)    -5.95 ps (40 arcs)
+FF      0.00 ps (72 arcs)    0.00 ps (40 arcs)    -7.90 ps (40 arcs)
 ======  ===================  ===================  =======================
 
-The views of run r11v were written and checked but not committed. The
-revision's views have not been written, because no routed revision exists.
+The revision's views are written from its own routed database by ``make
+rev-views``.
 
 The kit has no layout for its SRAM macros, so they stand in the GDS as empty
 cells of the macro's size, and the chip's GDS must take them from the same
