@@ -372,11 +372,11 @@ routing overflow (GPL-0041) at the end of global placement. The record of each r
      - not measured
    * - `r16 <r16_routed_base.rst>`_
      - a222b15 (placement and tree), 0f8f67f (global and detailed routing), EPOCHS 1
-     - floorplan to detailed routing at 12 threads with the memory pins spread; stopped at the start of round 3
-     - -45.7 after the tree's repair; -38.1 at global routing
-     - -0.615 after the tree; -0.283 at global routing
-     - -24.2 after the tree; -49.7 before and -8.9 after the hold step
+     - floorplan to GDS at 12 threads with the memory pins spread; the first detailed route was stopped at the start of round 3, the second (6e6ed59, from the saved global route) routed to 0 violations after round 7; stage after routing with hold swaps at b4580f8
+     - -45.7 after the tree's repair; -38.1 at global routing; -87.8 routed; -72.4 after the swaps
+     - -0.615 after the tree; -0.283 at global routing; -4.96 routed; -3.08 after the swaps
+     - -24.2 after the tree; -49.7 before and -8.9 after the hold step; -49.1 routed; -43.8 after the swaps
      - 14 after the first global route
-     - 44,929 after round 0; 7,464 after round 1; 6,106 after round 2
+     - 44,929 after round 0; 7,464 after round 1; 6,106 after round 2; 384 after round 3; 0 after round 7
      - 106,542 instances entering detailed routing, 2,467 of them from the hold step
      - not measured
