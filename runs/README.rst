@@ -380,3 +380,13 @@ routing overflow (GPL-0041) at the end of global placement. The record of each r
      - 44,929 after round 0; 7,464 after round 1; 6,106 after round 2; 384 after round 3; 0 after round 7
      - 106,542 instances entering detailed routing, 2,467 of them from the hold step
      - not measured
+   * - `r16e <r16e_revision_eco.rst>`_
+     - 6e6ed59 (ECO scripts), base r16
+     - revision ECO on r16's routed base: edge, placement, repair, global and detailed routing (12 threads), fill, GDS and comparison
+     - -69.0 after the repair (estimates); -228.5 routed
+     - -1.86 after the repair; -7.40 routed
+     - -6.5 after the repair; -68.2 routed
+     - 122 after the global route of the changed nets
+     - 51,142 after round 0; 420 after round 3; 2 after round 9
+     - 1,332 added, 537 resized, 2,960 moved (2.8% with the 64 removed)
+     - not measured
