@@ -591,8 +591,9 @@ review and a new row.
      - In part. The memory pins take eight tracks a pin (228.1 um of the
        edge); r16's first global route overflowed by 14 with none at the
        south edge, and its detailed routing left 44,929 after round 0, 7,464
-       after round 1 and 6,106 after round 2. It was stopped at the start of
-       round 3, so zero violations are not yet shown.
+       after round 1 and 6,106 after round 2. Routed again from the saved
+       global route, it ended with no violation after round 7 (1 h 41 min at
+       12 threads).
      - runs r14, r15, r16
    * - R43
      - The integration notes gave the north and south pins two M5 tracks a
@@ -602,3 +603,18 @@ review and a new row.
      - Fixed in the integration notes.
      - ``scripts/check_floorplan.py`` checks the pin edges and order, not the
        pitch
+   * - R44
+     - Sign-off's equivalence check on r16's routed database finds 178 of
+       21,405 registers (pipe 0's request entries 2 to 7, its back-end
+       cancel, drop and join, crossbar port 0's issue pointer and three
+       more) whose next states differ from the synthesised netlist, and
+       gate-level simulation of the final netlist fails ``test=fences``. The
+       check passes on r16's detailed placement and fails with the same
+       registers on its clock tree database.
+     - high
+     - Open. The clock tree stage changed the logic; the step inside it (the
+       tree stage's ``repair_timing`` with gate cloning, pin swaps and buffer
+       removal allowed, or the stage's own gate refeed, scan reorder and
+       delay cells) is to be found by the same check on databases saved
+       between the steps.
+     - run r16
