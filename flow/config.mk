@@ -80,6 +80,11 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
 export SKIP_CTS_REPAIR_TIMING = 1
+# The repairs make no pin swaps and clone no gates. In run r16 the tree stage's repair swapped
+# pins on 5 instances and cloned 4, and the logic of 178 registers changed in that stage
+# (design review R44); which of its steps made the change is not yet shown.
+export SKIP_PIN_SWAP = 1
+export SKIP_GATE_CLONING = 1
 export CLOCK_TREE_SDC = $(FLOW_SDC)
 
 # routing and final report
