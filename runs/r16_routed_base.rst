@@ -230,3 +230,37 @@ removed, was the larger change at global routing. The skid gate enable's setup m
 global routing) is the price of the spread and is to be fixed at its path.
 Detailed routing now writes its violations after every round (commit
 e44068f), so that a run shows where they lie from round 0 on.
+
+Sign-off
+--------
+
+``signoff run signoff/llc_slice.toml -j 8 --record`` was started on the
+routed database at commit 729faa5. These groups had ended when this record was
+written (the routing and clock groups had not, so the run has no verdict and
+wrote no record):
+
+::
+
+    PASS  lock, placement, size, structure, bench, design, grid, coverage,
+          crossings, power, macros, parasitics, corners, ir, mutants
+    FAIL  rebuilt      nothing fails under the pending row of the views (row dropped since)
+    FAIL  gatesim      final/test=fences fails from seed1, seed2, seed3, ones: response id 53
+                       matches no outstanding read at 7644.5 ns
+    FAIL  equiv        178 of 21405 registers' next states differ from the synthesised netlist
+    FAIL  rtl          303 of 21171 registers and 2 of 974 outputs differ from the RTL
+    OPEN  lvs          150 wires, vias or pins of the database are missing from the GDS (M2)
+    OPEN  electrical   slew: 467 pins over 0.32 ns at SS, 48 at TT, 40 at FF
+    OPEN  slack        setup -72.4 ps at SS (97 endpoints, TNS -3.06 ns); output setup
+                       -24.2 ps; hold -25.3 ps at TT, -43.8 ps at FF (259 endpoints); SS hold met
+    OPEN  drc          134 of 666 windows: V1.M2.EN.2 36,598, M3.S.6 3,415, M2.S.6 536,
+                       V1.S.3 39, M4.S.2 6, M2.S.2 2
+
+``signoff run --only equiv`` with copies of the configuration that point at
+r16's earlier databases passed on ``2_floorplan.odb``, ``3_3_place_gp.odb``
+and ``3_place.odb`` and failed with the same 178 registers on
+``4_cts.odb`` and ``5_1_grt.odb``: the clock tree stage changed the logic
+(design review R44). Its repair swapped pins on 5 instances and cloned 4. The
+flow now repairs without either (commit 1924903); a probe of the tree stage
+from ``3_place.odb`` with that setting was started and stopped unfinished, so
+the cause is not yet shown.
+
