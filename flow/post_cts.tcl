@@ -2,6 +2,15 @@
 
 set block [ord::get_db_block]
 
+# Where POST_CTS_SAVE names a folder, save the database after each step that changes the
+# netlist, so that the logic of each step can be checked on its own.
+proc checkpoint {name} {
+  if {![info exists ::env(POST_CTS_SAVE)]} return
+  file mkdir $::env(POST_CTS_SAVE)
+  write_db $::env(POST_CTS_SAVE)/$name.odb
+  puts "post_cts: saved $::env(POST_CTS_SAVE)/$name.odb"
+}
+
 # register tree leaves
 set register_clock_pins {}
 foreach pin [all_registers -clock_pins] {
@@ -124,6 +133,37 @@ proc scan_next {net} {
   return {}
 }
 
+# Walk back from a scan_out port through buffers while each net carries only the scan path,
+# and return the input pin of the first buffer of that path, or nothing when the port itself
+# sits on a net with other loads or on the flop's output.
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+proc scan_tail {bterm} {
+  set net [$bterm getNet]
+  set tail ""
+  while 1 {
+    set loads [input_loads $net]
+    if {$tail eq ""} {
+      if {[llength $loads] || [llength [$net getBTerms]] != 1} break
+    } elseif {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set tail [$driver findITerm A]
+    set net [$tail getNet]
+  }
+  return $tail
+}
+
 proc leaf_order {flops} {
   # Group the flops by the net at their clock pin.
   set groups {}
@@ -232,17 +272,18 @@ for {set chain 0} {$chain < 17} {incr chain} {
   if {$end_net ne $last_net} {
     utl::error FLW 942 "chain $chain ends through buffers that this step does not move"
   }
-  foreach load [$end_net getITerms] {
-    set inst [$load getInst]
-    if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
-        && [lindex [scan_next [[$inst getFirstOutput] getNet]] 0] eq "end"} {
-      $load disconnect
-      $load connect $previous
-    }
-  }
-  foreach bterm [$end_net getBTerms] {
+  # Only the part of the path to scan_out that carries nothing else moves. In run r16 the
+  # old last flop of chain 5 drove a slew buffer that fed both that path and an XOR gate of
+  # pipe 0, and moving that buffer's input gave the gate another flop (178 registers of
+  # pipe 0 and crossbar port 0 then differed from the synthesised netlist).
+  set tail [scan_tail [$block findBTerm "scan_out\[$chain\]"]]
+  if {$tail eq ""} {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
     $bterm disconnect
     $bterm connect $previous
+  } else {
+    $tail disconnect
+    $tail connect $previous
   }
 }
 puts "post_cts: scan hops between clock leaves, $hops_before before and $hops_after after ordering"
@@ -260,6 +301,7 @@ foreach inst [$block getInsts] {
 puts "post_cts: [llength $unloaded] buffers left without loads"
 estimate_parasitics -placement
 if {[llength $unloaded]} { remove_buffers {*}$unloaded }
+checkpoint 1_scan_order
 
 # port budgets
 # Read the constraints again now that the tree is built, so that every port budget counts
@@ -516,6 +558,7 @@ if {[llength $::emptied]} { remove_buffers {*}$::emptied }
 
 # Legalize the new buffers and read the budgets again from the new mean.
 detailed_placement
+checkpoint 2_gate_balance
 estimate_parasitics -placement
 source $::env(CLOCK_TREE_SDC)
 
@@ -645,11 +688,13 @@ for {set round 1} {$round < [llength $delay_cells]} {incr round} {
 puts "post_cts: [llength $delayed] input pins given a delay cell ahead of their buffer"
 
 # timing repair at both corners
+checkpoint 3_hold_cells
 set instances [llength [$block getInsts]]
 repair_timing_helper
 puts "post_cts: repair added [expr {[llength [$block getInsts]] - $instances}] instances"
 
 detailed_placement
+checkpoint 4_repair
 check_placement -verbose
 estimate_parasitics -placement
 
