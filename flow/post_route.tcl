@@ -14,10 +14,15 @@ source $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 
 # extracted parasitics at both corners
+# OpenRCX writes every wire that it extracts again, without the detailed router's patches:
+# in run r16 the routed database had 184,664 patches and the one written after extraction
+# 17, and its GDS broke V1.M2.EN.2 36,598 times. So the extraction runs in an OpenROAD
+# process of its own (flow/extract.tcl) on the saved routed database, and this one, which
+# writes the database, reads only the SPEF.
 proc read_routed_parasitics {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set ::env(EXTRACT_SPEF) $spef
+  exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) \
+    $::env(PROJECT_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
