@@ -612,9 +612,29 @@ review and a new row.
        check passes on r16's detailed placement and fails with the same
        registers on its clock tree database.
      - high
-     - Open. The clock tree stage changed the logic; the step inside it (the
-       tree stage's ``repair_timing`` with gate cloning, pin swaps and buffer
-       removal allowed, or the stage's own gate refeed, scan reorder and
-       delay cells) is to be found by the same check on databases saved
-       between the steps.
-     - run r16
+     - Fixed. The same check on databases saved between the steps of the
+       tree stage (``POST_CTS_SAVE``) failed already after the scan chain
+       reorder. Chain 5 ended on ``u_pipe0.g_entry[2].addr[15]``, whose
+       output fed a slew buffer that drove both the path to ``scan_out[5]``
+       and an XOR gate of pipe 0; the reorder moved that buffer's input to
+       the new last flop, so the gate read another register. The reorder
+       now moves only the part of the path that carries nothing but the
+       scan chain. With the change, ``equiv`` and ``rtl`` pass on the
+       databases after the reorder and the gate balance, and ``equiv`` on the
+       tree stage's database (run r17).
+     - runs r16, r17
+   * - R45
+     - The GDS of r16 breaks V1.M2.EN.2 36,598 times (in 134 of 666 windows)
+       and misses 150 wires of the database, although detailed routing ended
+       with no violation.
+     - high
+     - Fixed. The stage after routing extracted the routed design in the
+       session that then wrote the database, and OpenRCX writes each wire it
+       extracts again without the detailed router's patches: 184,664 patches
+       in the routed database, 17 after the stage. The via stacks on cell
+       pins lost the M2 patch that encloses their V1, and the rewritten
+       wires ended in a form that the GDS writer reads with a shorter
+       extension. The extraction now runs in a process of its own
+       (``flow/extract.tcl``). Rerun on r16's routed database, the final
+       database keeps all 184,664 patches and ``lvs`` passes on its GDS.
+     - runs r16, r17

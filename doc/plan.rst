@@ -163,7 +163,10 @@ Scan is full scan with 16 chains in the core domain (``scan_in[15:0]``,
 stitched after global placement, by location, and no chain ends on the first
 stage of a synchronizer. After the clock tree, each chain keeps its flops but
 is ordered leaf net by leaf net, so that few scan hops cross between clock
-leaves and need hold cells. The clock gates are the kit's ICG with the test
+leaves and need hold cells. The reorder reconnects scan inputs, and at the
+chain's end only the buffers that carry nothing but the chain to its
+``scan_out`` (in run r16 it also moved a slew buffer that fed pipe 0's logic,
+design review R44). The clock gates are the kit's ICG with the test
 enable tied to ``scan_en``. Each core chain holds one sixteenth of the core
 flops, which is set from the first synthesis.
 
@@ -549,7 +552,10 @@ took setup from -196.2 to -108.5 ps with 2,679 swaps (run r11v). The stage
 then takes, on each path still short of hold at either corner by 2 ps of
 margin, the data cell with the most setup slack through it to the next slower
 threshold voltage, while that slack is at least 30 ps, and repeats with
-updated timing for up to ten rounds. Slew and the rest of hold must be met
+updated timing for up to ten rounds. The extraction runs in an OpenROAD
+process of its own (``flow/extract.tcl``), because OpenRCX writes the wires
+that it extracts again without the detailed router's patches, and the stage's
+database would then lose them (design review R45). Slew and the rest of hold must be met
 before detailed routing. A repair stage on the routed database
 that adds cells, with an incremental route of the changed nets, is not written
 yet.
