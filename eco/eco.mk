@@ -21,7 +21,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(ROUTE_DONT_USE)" \
   $(ROUTE_REPAIR)
 
-.PHONY: rev rev-edge rev-place rev-repair rev-grt rev-route rev-gds rev-report rev-compare rev-compare-bad rev-signoff
+.PHONY: rev rev-edge rev-place rev-repair rev-grt rev-route rev-round rev-gds rev-report rev-compare rev-compare-bad rev-signoff
 
 rev: rev-gds rev-report rev-compare
 
@@ -48,13 +48,21 @@ $(ECO_RESULTS)/4_grt.odb: $(ECO_RESULTS)/3_repair.odb eco/global_route.tcl
 	test -s $@
 
 # Only one detailed route may run on the machine at a time.
-$(ECO_RESULTS)/4_route.odb: $(ECO_RESULTS)/4_grt.odb eco/route.tcl
+$(ECO_RESULTS)/4_route.odb: $(ECO_RESULTS)/4_grt.odb eco/route.tcl eco/free_overlaps.py
 	free -g
 	flock /var/cache/drt.lock $(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/eco/route.tcl \
 	  RUN_LOG_NAME_STEM=4_route run
 	test -s $@
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/4_route.odb eco/fill.tcl
+# A repair round on the routed revision's own extraction, routed incrementally
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/4_route.odb flow/routed_repair.tcl flow/extract.tcl eco/free_overlaps.py
+	free -g
+	flock /var/cache/drt.lock $(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_THREADS) ROUND_ODB=4_route.odb ROUND_SDC=rev.sdc \
+	  ROUND_OUT=5_route.odb ROUND_TAG=5_round RUN_SCRIPT=$(CURDIR)/flow/routed_repair.tcl \
+	  RUN_LOG_NAME_STEM=5_round run
+	test -s $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb eco/fill.tcl
 	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=$(CURDIR)/eco/fill.tcl RUN_LOG_NAME_STEM=5_fill run
 	cp $(ECO_RESULTS)/rev.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/rev.sdc $(ECO_RESULTS)/6_final.sdc
@@ -66,6 +74,7 @@ rev-place: $(ECO_RESULTS)/2_place.odb
 rev-repair: $(ECO_RESULTS)/3_repair.odb
 rev-grt: $(ECO_RESULTS)/4_grt.odb
 rev-route: $(ECO_RESULTS)/4_route.odb
+rev-round: $(ECO_RESULTS)/5_route.odb
 rev-gds: $(ECO_RESULTS)/6_final.gds
 
 # Timing of the base and of the revision at both corners, each with its extracted parasitics

@@ -2,18 +2,51 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_grt.odb rev.sdc
-
-# Remove every signal wire, so that detailed routing starts afresh from the guides. Kept wires
-# around the rerouted nets left 82,585 violations after round 0 where the whole base had 35,436
-# (run r11e). Every net keeps a guide: the base's for kept nets, the revision's for the others.
 set block [ord::get_db_block]
+
+# Kept wires. The nets whose pins changed or moved have no wires by now (eco/edge.py,
+# eco/place.py, eco/repair.tcl) and get guides from eco/global_route.tcl. Every other net keeps
+# its base wires, and the router, finding wires on a net, leaves it alone in its first three
+# rounds and routes only the nets without wires; from round 3 it repairs violations as usual.
+# A kept net with an M1 wire or a V1 via on a cell that was added, moved or resized would short
+# or break spacing there, so eco/free_overlaps.py lists those nets, and their wires go too
+# (their guides stay).
+# With ECO_ROUTE_FRESH=1 every signal wire is removed and the router starts afresh from the
+# guides, as run r16e did (2 h 52 min at 12 threads).
+if {[info exists ::env(ECO_ROUTE_FRESH)] && $::env(ECO_ROUTE_FRESH)} {
+  set nets [$block getNets]
+  puts "route: removing every signal wire"
+} else {
+  set listing $::env(RESULTS_DIR)/4_route_overlaps.nets
+  exec $::env(OPENROAD_EXE) -exit -no_splash -threads 1 -python \
+    $::env(PROJECT_ROOT)/eco/free_overlaps.py $::env(RESULTS_DIR)/0_base.odb \
+    $::env(RESULTS_DIR)/4_grt.odb $listing >@ stdout 2>@ stderr
+  set nets {}
+  set file [open $listing]
+  foreach name [split [string trim [read $file]] "\n"] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { utl::error FLW 952 "route: net $name of $listing is not in the design" }
+    lappend nets $net
+  }
+  close $file
+}
 set removed 0
-foreach net [$block getNets] {
+foreach net $nets {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
   incr removed
 }
-puts "route: removed the wires of $removed nets"
+set unrouted 0
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  incr unrouted
+  if {![llength [$net getGuides]]} { incr unguided }
+}
+puts "route: removed the wires of $removed nets; $unrouted nets to route, $unguided of them without guides"
+if {$unguided} { utl::error FLW 953 "route: $unguided nets to route have no guides" }
 
 # Route in detail, to the flow's last round
 set iterations $::env(DETAILED_ROUTE_END_ITERATION)
