@@ -36,14 +36,17 @@ proc count_electrical {stem} {
 
 # Parasitics: the placement estimate first, so that the resizer estimates each net that it
 # changes, then the extraction for every net at each corner.
-set ::env(EXTRACT_ODB) $::env(ROUND_ODB)
-set ::env(EXTRACT_SDC) $::env(ROUND_SDC)
-set ::env(EXTRACT_SPEF) $results/${tag}_in.spef
-exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) \
-  $::env(PROJECT_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
+# ROUND_PARASITICS=placement skips the extraction, to try the script on an unrouted database.
 estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(EXTRACT_SPEF)
+if {![info exists ::env(ROUND_PARASITICS)] || $::env(ROUND_PARASITICS) ne "placement"} {
+  set ::env(EXTRACT_ODB) $::env(ROUND_ODB)
+  set ::env(EXTRACT_SDC) $::env(ROUND_SDC)
+  set ::env(EXTRACT_SPEF) $results/${tag}_in.spef
+  exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) \
+    $::env(PROJECT_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(EXTRACT_SPEF)
+  }
 }
 report_parasitic_annotation
 puts "routed_repair: timing before the round"
@@ -116,6 +119,11 @@ set listing [open $results/${tag}_changed.nets w]
 foreach name [dict keys $freed] { puts $listing $name }
 close $listing
 global_connect
+if {[info exists ::env(ROUND_STOP)] && $::env(ROUND_STOP) eq "repair"} {
+  orfs_write_db $results/${tag}_repair.odb
+  puts "routed_repair: stopped after the repair (ROUND_STOP=repair)"
+  exit
+}
 
 # Global routing of the nets without wires; the wires of the others are obstructions
 set_thread_count $::env(NUM_CORES)
@@ -156,3 +164,16 @@ detailed_route -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt \
 check_antennas -report_file $::env(REPORTS_DIR)/${tag}_antennas.log
 orfs_write_db $results/$::env(ROUND_OUT)
 puts "routed_repair: wrote $::env(ROUND_OUT)"
+
+# Timing of the routed result with its own extraction
+set ::env(EXTRACT_ODB) $::env(ROUND_OUT)
+set ::env(EXTRACT_SPEF) $results/${tag}_out.spef
+exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) \
+  $::env(PROJECT_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
+set_thread_count 1
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(EXTRACT_SPEF)
+}
+puts "routed_repair: timing after the round, extracted"
+source $::env(PROJECT_ROOT)/flow/timing_report.tcl
+count_electrical ${tag}_out
