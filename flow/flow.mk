@@ -139,28 +139,53 @@ ORFS_ROUTE = $(MAKE) -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(ROUTE_DONT_USE)" \
   $(ROUTE_REPAIR)
 
-.PHONY: detailed-place cts global-route route gds
+.PHONY: detailed-place cts global-route detailed-route route gds
+
+# The stages give the same result only at the same thread count, so the build pins each
+# stage's count to that of the runs recorded in runs/: synthesis to detailed placement at 12
+# threads, the clock tree at 8 and routing at 12 (run r18). Detailed routing at 12 threads
+# holds about 43 GB, so nothing else may run beside it on a 48 GB machine.
+FLOW_PLACE_THREADS ?= 12
+FLOW_CTS_THREADS ?= 8
+FLOW_ROUTE_THREADS ?= 12
 
 detailed-place: $(FLOW_SDC)
-	$(ORFS) $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc
+	$(ORFS) NUM_CORES=$(FLOW_PLACE_THREADS) $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc
 
 cts: detailed-place
-	$(ORFS_ROUTE) $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc
+	$(ORFS_ROUTE) NUM_CORES=$(FLOW_CTS_THREADS) $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc
 
 global-route: cts
-	$(ORFS_ROUTE) $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS_ROUTE) NUM_CORES=$(FLOW_ROUTE_THREADS) $(FLOW_RESULTS)/5_1_grt.odb
 
-route: global-route
-	$(ORFS_ROUTE) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+# With ROUTED_ROUNDS=1 a repair round on the routed design's own extraction
+# (flow/routed_repair.tcl) runs between detailed routing and the stage after routing: the
+# detailed route is kept as 5_2_drt.odb and the round writes 5_2_route.odb in its place.
+ROUTED_ROUNDS ?= 0
+ROUND_THREADS ?= 8
+
+detailed-route: global-route
+	$(ORFS_ROUTE) NUM_CORES=$(FLOW_ROUTE_THREADS) $(FLOW_RESULTS)/5_2_route.odb
+
+route: detailed-route
+	$(if $(filter 1,$(ROUTED_ROUNDS)),$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_2_round.done)
+	$(ORFS_ROUTE) NUM_CORES=$(FLOW_ROUTE_THREADS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+
+$(FLOW_RESULTS)/5_2_round.done:
+	test -e $(FLOW_RESULTS)/5_2_drt.odb || cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_drt.odb
+	flock /var/cache/drt.lock $(ORFS_ROUTE) NUM_CORES=$(ROUND_THREADS) ROUND_ODB=5_2_drt.odb ROUND_SDC=5_1_grt.sdc \
+	  ROUND_OUT=5_2_route.odb ROUND_TAG=5_2_round RUN_SCRIPT=$(CURDIR)/flow/routed_repair.tcl \
+	  RUN_LOG_NAME_STEM=5_2_round run
+	touch $@
 
 gds: route
-	$(ORFS_ROUTE) finish
+	$(ORFS_ROUTE) NUM_CORES=$(FLOW_ROUTE_THREADS) finish
 
 # Restart at the repair of the routed design (flow/post_route.tcl), from the saved
 # detailed route, and go on to the final report and GDS.
 .PHONY: route-repair
 route-repair: $(FLOW_SDC)
-	$(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(ORFS_ROUTE) NUM_CORES=$(FLOW_ROUTE_THREADS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Pictures of the routed design: the signal metals from the final GDS, and the overflowing
 # gcells of global routing over the macros' outlines.
