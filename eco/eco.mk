@@ -48,14 +48,14 @@ $(ECO_RESULTS)/4_grt.odb: $(ECO_RESULTS)/3_repair.odb eco/global_route.tcl
 	test -s $@
 
 # Only one detailed route may run on the machine at a time.
-$(ECO_RESULTS)/4_route.odb: $(ECO_RESULTS)/4_grt.odb eco/route.tcl eco/free_overlaps.py
+$(ECO_RESULTS)/4_route.odb: $(ECO_RESULTS)/4_grt.odb eco/route.tcl eco/free_overlaps.py flow/route_kept.tcl
 	free -g
 	flock /var/cache/drt.lock $(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/eco/route.tcl \
 	  RUN_LOG_NAME_STEM=4_route run
 	test -s $@
 
 # A repair round on the routed revision's own extraction, routed incrementally
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/4_route.odb flow/routed_repair.tcl flow/extract.tcl eco/free_overlaps.py
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/4_route.odb flow/routed_repair.tcl flow/extract.tcl eco/free_overlaps.py flow/route_kept.tcl
 	free -g
 	flock /var/cache/drt.lock $(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_THREADS) ROUND_ODB=4_route.odb ROUND_SDC=rev.sdc \
 	  ROUND_OUT=5_route.odb ROUND_TAG=5_round RUN_SCRIPT=$(CURDIR)/flow/routed_repair.tcl \

@@ -49,10 +49,8 @@ puts "route: removed the wires of $removed nets; $unrouted nets to route, $ungui
 if {$unguided} { utl::error FLW 953 "route: $unguided nets to route have no guides" }
 
 # Route in detail, to the flow's last round
-set iterations $::env(DETAILED_ROUTE_END_ITERATION)
-detailed_route -output_drc $::env(REPORTS_DIR)/rev_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/rev_maze.log \
-  -droute_end_iter $iterations -drc_report_iter_step 5 -verbose 1
+source $::env(PROJECT_ROOT)/flow/route_kept.tcl
+route_kept rev_route
 
 check_antennas -report_file $::env(REPORTS_DIR)/rev_antennas.log
 orfs_write_db $::env(RESULTS_DIR)/4_route.odb

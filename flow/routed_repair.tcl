@@ -158,9 +158,8 @@ puts "routed_repair: removed the wires of $overlaps more nets on changed cells; 
 if {$unguided} { utl::error FLW 961 "routed_repair: $unguided nets to route have no guides" }
 
 # Detailed routing of the freed nets, to the flow's last round
-detailed_route -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt \
-  -output_maze $results/${tag}_maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
+source $::env(PROJECT_ROOT)/flow/route_kept.tcl
+route_kept $tag
 check_antennas -report_file $::env(REPORTS_DIR)/${tag}_antennas.log
 orfs_write_db $results/$::env(ROUND_OUT)
 puts "routed_repair: wrote $::env(ROUND_OUT)"
