@@ -86,17 +86,18 @@ rev-report: rev-gds
 
 # Kept macros and pins, the east pins' order and shift, and the share of cells moved
 rev-compare: rev-gds
-	openroad -exit -no_splash -threads 1 -python scripts/compare_revisions.py $(ECO_BASE) $(ECO_RESULTS)/6_final.odb
+	openroad -exit -no_splash -threads 1 -python scripts/compare_revisions.py $(ECO_BASE) $(ECO_RESULTS)/6_final.odb \
+	  --floorplan $(dir $(ECO_BASE))2_floorplan.odb
 
 # The bad case must fail on exactly what it damages: a copy of the revision with one macro
-# moved and two east pins swapped.
+# moved, two east pins swapped and its northernmost rows (3% of the row area) removed.
 rev-compare-bad: rev-gds
 	openroad -exit -no_splash -threads 1 -python tests/cases/revision_bad.py $(ECO_RESULTS)/6_final.odb \
 	  $(ECO_WORK)/revision_bad.odb
 	status=0; openroad -exit -no_splash -threads 1 -python scripts/compare_revisions.py $(ECO_BASE) \
-	  $(ECO_WORK)/revision_bad.odb > $(ECO_WORK)/revision_bad.log 2>&1 || status=$$?; \
+	  $(ECO_WORK)/revision_bad.odb --floorplan $(dir $(ECO_BASE))2_floorplan.odb > $(ECO_WORK)/revision_bad.log 2>&1 || status=$$?; \
 	  grep -E '^(PASS|FAIL|compare_revisions:)' $(ECO_WORK)/revision_bad.log || true; missed=""; \
-	  for name in "macros" "east pin order"; do \
+	  for name in "macros" "east pin order" "starting utilization"; do \
 	    grep -q "^FAIL $$name:" $(ECO_WORK)/revision_bad.log || missed="$$missed, $$name"; \
 	  done; \
 	  if [ $$status -eq 1 ] && [ -z "$$missed" ]; then \

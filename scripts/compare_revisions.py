@@ -6,6 +6,10 @@ import sys
 import odb
 
 MOVED_SHARE_MAX = 0.2
+# The strip holds one eleventh of the base's free placement area, so the base's starting cells
+# fill the revision's rows to 11/10 of the base's starting utilization (about 55% from 50%).
+UTILIZATION_RATIO = 11 / 10
+UTILIZATION_TOLERANCE = 0.005
 
 results = []
 
@@ -58,6 +62,7 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the routed base with the revision")
     parser.add_argument("base", help="routed base database")
     parser.add_argument("rev", help="revision database")
+    parser.add_argument("--floorplan", help="the base's floorplan database, for the starting utilization")
     arguments = parser.parse_args()
     print(f"compare_revisions: {arguments.base} against {arguments.rev}", flush=True)
     base_db, base = read(arguments.base)
@@ -155,6 +160,23 @@ def main():
     report("cells moved", bool(cells) and share <= MOVED_SHARE_MAX,
            f"{moved + removed} of {len(cells)} base cells moved or removed, {100 * share:.1f}% "
            f"(at most {100 * MOVED_SHARE_MAX:.0f}%)")
+
+    # starting utilization: the cells of the base's floorplan (scan netlist and taps) over the
+    # rows of each revision, which the floorplan leaves beside macros and halos
+    if arguments.floorplan:
+        _, floorplan = read(arguments.floorplan)
+        cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+                        for inst in floorplan.getInsts() if not inst.getMaster().isBlock())
+        base_rows = sum(row.getBBox().dx() * row.getBBox().dy() for row in base.getRows())
+        rev_rows = sum(row.getBBox().dx() * row.getBBox().dy() for row in rev.getRows())
+        base_start = cell_area / base_rows
+        rev_start = cell_area / rev_rows
+        expected = base_start * UTILIZATION_RATIO
+        report("starting utilization", abs(rev_start - expected) <= UTILIZATION_TOLERANCE,
+               f"{um(um(cell_area, base), base):.0f} um2 of cells at the base's floorplan: "
+               f"{100 * base_start:.1f}% of the base's rows ({um(um(base_rows, base), base):.0f} um2), "
+               f"{100 * rev_start:.1f}% of the revision's ({um(um(rev_rows, rev), rev):.0f} um2), "
+               f"against {100 * expected:.1f}% +- {100 * UTILIZATION_TOLERANCE:.1f}% for a strip of one eleventh")
     finish()
 
 

@@ -39,5 +39,18 @@ for bterm, other in ((first, second), (second, first)):
     bpin.setPlacementStatus(status)
 print(f"revision_bad: swapped east pins {first.getName()} and {second.getName()}")
 
+# Remove the northernmost rows, 3% of the row area, as if the strip had been cut too wide
+rows = sorted(block.getRows(), key=lambda row: -row.getBBox().yMin())
+total = sum(row.getBBox().dx() * row.getBBox().dy() for row in rows)
+removed = 0
+count = 0
+for row in rows:
+    if removed >= 0.03 * total:
+        break
+    removed += row.getBBox().dx() * row.getBBox().dy()
+    odb.dbRow_destroy(row)
+    count += 1
+print(f"revision_bad: removed the {count} northernmost rows, {100 * removed / total:.1f}% of the row area")
+
 odb.write_db(db, sys.argv[2])
 print(f"revision_bad: wrote {sys.argv[2]}")
