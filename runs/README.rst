@@ -390,6 +390,16 @@ routing overflow (GPL-0041) at the end of global placement. The record of each r
      - 45,013 after round 0; 7,435 after round 1; 5,905 after round 2; 247 after round 3; 0 after round 7
      - 2,741 hold-step cells
      - not measured
+   * - `r18 <r18_routed_base.rst>`_
+     - 0ca893e (flow as r17), EPOCHS 1
+     - synthesis to GDS from an empty build folder at r17's thread counts (12, 8 for the tree, 12)
+     - -53.0 after the tree's repair; -37.3 at global routing; -93.9 routed; -72.4 after the swaps
+     - -0.797 after the tree; -0.566 at global routing; -4.59 routed; -2.86 final
+     - -24.2 after the tree; -2.8 after the hold step; -26.7 routed; -24.4 final
+     - 15 after the first global route
+     - 45,013 after round 0; 0 after round 7 (as r17)
+     - every figure equal to r17's
+     - not measured
    * - `r16e <r16e_revision_eco.rst>`_
      - 6e6ed59 (ECO scripts), base r16
      - revision ECO on r16's routed base: edge, placement, repair, global and detailed routing (12 threads), fill, GDS and comparison
