@@ -77,20 +77,21 @@ signal          what the chip must provide
 ==============  =========================================================================
 
 The clock tree's insertion delay, from the clock pin to the sinks, is given
-by the committed timing models of run r16's routed design (their
+by the committed timing models of the base's routed design, run r18 (their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, rising edge):
 
 ==============  ==================  ==================
 clock           SS                  FF
 ==============  ==================  ==================
-``core_clk``    517.5 to 681.7 ps   319.6 to 459.8 ps
-``fab_clk``     218.1 to 228.3 ps   142.9 to 149.6 ps
+``core_clk``    500.2 to 687.1 ps   312.3 to 456.6 ps
+``fab_clk``     219.2 to 229.3 ps   144.1 to 150.7 ps
 ==============  ==================  ==================
 
-The mean arrival at the ungated core registers was 608.3 ps at SS after r16's
-tree (placement parasitics); the spread to 681.7 ps comes from the late gated
-groups. The macros' clock pins hang on the register
-tree, so the chip sees one insertion delay for each clock.
+The mean arrival at the ungated core registers was 613.6 ps at SS and 370.1
+ps at FF after r18's tree (placement parasitics); the spread to 687.1 ps comes
+from the late gated groups. The macros' clock pins hang on the register
+tree, so the chip sees one insertion delay for each clock. The revision's
+models give its own figures (see Revision below).
 
 The slice registers ``core_rst_n`` twice before use and then clears its tag
 arrays, so ``xbar_link_up`` and ``mem_link_up`` rise no later than 80
@@ -115,10 +116,13 @@ The specification allows 3% of static IR drop per rail, from the chip's supply
 to each cell. The block's grid is designed for 1.5% from its M8 pins, taking
 4 mW per data macro and 2 mW per tag or valid macro, and the chip's grid must
 deliver the supply to the M8 pins within the other 1.5%. The macros alone
-draw 76 mW, about 1.3 W/mm2 over the block. In run r11 the static drop from
-the M8 pins was 1.45% on VDD and 1.63% on VSS at 181.5 mW (TT, from the
-workload run's activity). These are estimates, because the macros' power is
-the specification's figure and their models are typical only.
+draw 76 mW, about 1.3 W/mm2 over the block. On the routed base (signoff's
+``ir`` check on run r17's database, which run r18 rebuilt unchanged) the
+worst static drop from the M8 pins was 1.71% of the supply at 184.9 mW (TT,
+from the workload run's activity), over the block's planned share of 1.5%,
+so the chip's grid must deliver the supply to the M8 pins within 1.29%. These
+are estimates, because the macros' power is the specification's figure and
+their models are typical only.
 
 Hand-off views
 --------------

@@ -76,9 +76,8 @@ for net in block.getNets():
     wire = net.getWire()
     if net.isSpecial() or wire is None:
         continue
-    box = wire.getBBox()
-    if hasattr(box, "xMin") and not hits(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
-        continue
+    # Every wire is walked: dbWire.getBBox returns a type that the Python binding neither reads
+    # nor frees, so it cannot serve as a first filter.
     walked += 1
     walker = odb.dbWirePathItr()
     walker.begin(wire)
@@ -104,5 +103,5 @@ for net in block.getNets():
 with open(arguments.out, "w") as listing:
     for name in sorted(freed):
         print(name, file=listing)
-print(f"free_overlaps: {changed} cells added, moved or resized; {walked} nets with wires near them walked; "
+print(f"free_overlaps: {changed} cells added, moved or resized; {walked} nets with wires walked; "
       f"{len(freed)} nets with M1 wires or V1 vias on them, listed in {arguments.out}")

@@ -400,6 +400,16 @@ routing overflow (GPL-0041) at the end of global placement. The record of each r
      - 45,013 after round 0; 0 after round 7 (as r17)
      - every figure equal to r17's
      - not measured
+   * - `r18r <r18r_routed_repair_probe.rst>`_
+     - 9900642 (repair round), base r18
+     - the repair round on r18's detailed route (8 threads), stopped in its detailed routing
+     - -93.9 routed; -70.6 after the repair (changed nets estimated)
+     - -4.59 routed; -26.5 after the repair (estimated)
+     - -26.7 routed; -14.1 after the repair
+     - 24 in the global route of 1,945 changed nets
+     - 12,812 at 90% of round 0, then DRT-1231 and a second round 0, stopped
+     - 878 added, 161 resized
+     - not measured
    * - `r16e <r16e_revision_eco.rst>`_
      - 6e6ed59 (ECO scripts), base r16
      - revision ECO on r16's routed base: edge, placement, repair, global and detailed routing (12 threads), fill, GDS and comparison
