@@ -638,3 +638,15 @@ review and a new row.
        (``flow/extract.tcl``). Rerun on r16's routed database, the final
        database keeps all 184,664 patches and ``lvs`` passes on its GDS.
      - runs r16, r17
+   * - R46
+     - ``make gds`` from a clean checkout ran every stage at make's default
+       of 8 threads, while the recorded runs placed and routed at 12 threads
+       and built the tree at 8, so a rebuild could not repeat the recorded
+       base (the stages give the same result only at the same thread
+       count).
+     - medium
+     - Fixed. ``flow/flow.mk`` pins each stage's thread count
+       (``FLOW_PLACE_THREADS``, ``FLOW_CTS_THREADS``,
+       ``FLOW_ROUTE_THREADS``). Run r18, rebuilt from an empty build folder
+       at those counts, repeats run r17 figure for figure.
+     - run r18

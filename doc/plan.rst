@@ -556,9 +556,24 @@ updated timing for up to ten rounds. The extraction runs in an OpenROAD
 process of its own (``flow/extract.tcl``), because OpenRCX writes the wires
 that it extracts again without the detailed router's patches, and the stage's
 database would then lose them (design review R45). Slew and the rest of hold must be met
-before detailed routing. A repair stage on the routed database
-that adds cells, with an incremental route of the changed nets, is not written
-yet.
+before detailed routing.
+
+A repair round on the routed database that adds cells is written
+(``flow/routed_repair.tcl``): it extracts the routed design in a process of
+its own, repairs slew, setup and hold at both corners with those parasitics
+(buffers, sizing and hold cells only), legalizes the new and resized cells
+with every other cell locked, routes the freed nets globally, frees the kept
+nets whose M1 wires or V1 vias lie on a changed cell
+(``eco/free_overlaps.py``), and routes in detail while the router leaves the
+wired nets alone in its first rounds. ``make route ROUTED_ROUNDS=1`` runs it
+between detailed routing and the stage after routing; it is off by default.
+Its first trial on the base (run r18r) took setup from -93.9 to -70.6 ps and
+hold from -26.7 to -14.1 ps on estimated parasitics, but its detailed route
+held 38 GB at 8 threads and took as long as round 0 of a whole route, and it
+stopped once with DRT-1231 on a pin that the round had not touched
+(``flow/route_kept.tcl`` then frees that cell's nets and routes again). The
+trial was stopped before it routed, so the round is not yet part of the
+base's build.
 
 RTL freeze
 ----------
@@ -596,7 +611,12 @@ Once the base passes sign-off, the crossbar stop east of the slice deepens its
 buffers and the slice gives up the east strip. The revision ``llc_slice_rev``
 is an ECO script on the routed base. It moves the east edge in by s, moves the
 east pins with it in the same order, legalizes the cells that stood in the
-strip, and repairs timing with buffers, sizing and hold cells only. Every
+strip, and repairs timing with buffers, sizing and hold cells only, first on
+the base's extraction with placement estimates for the rerouted nets, and
+again, after routing, on the revision's own extraction (the repair round
+above). Only the nets whose pins changed and the nets with M1 wires or V1
+vias on a changed cell are routed again; every other net keeps the base's
+wires (run r16e removed every wire and routed for 2 h 52 min). Every
 macro and every north, south and west pin keeps its base coordinates. The
 strip holds one eleventh of the free area, so at an even density about 9% of
 the cells move, within the limit of one fifth. The revision ends at 55%
