@@ -178,16 +178,17 @@ the ports with the largest setup, hold and clock-to-output. Setup and hold and
 the clock-to-output with no outside load may differ by 0.5 ps, the Liberty
 file's rounding, and the clock-to-output at 10 fF by 16 ps.
 
-The largest differences on the routed database of run r16, whose views are
+The largest differences on the routed database of run r18, whose views are
 committed, each over the arcs of the sample, were these (the model less the
-block). Run r11v's models, on older RTL, read -8.53 and -12.25 ps at 10 fF.
+block; ``make base-views check-views``). Run r11v's models, on older RTL,
+read -8.53 and -12.25 ps at 10 fF.
 
 ======  ===================  ===================  =======================
 corner  setup and hold       clock-to-output,     clock-to-output, 10 fF
                              no load
 ======  ===================  ===================  =======================
-SS      0.00 ps (72 arcs)    0.00 ps (40 arcs)    -5.95 ps (40 arcs)
-FF      0.00 ps (72 arcs)    0.00 ps (40 arcs)    -7.90 ps (40 arcs)
+SS      0.00 ps (72 arcs)    0.00 ps (40 arcs)    -5.37 ps (40 arcs)
+FF      0.00 ps (72 arcs)    0.00 ps (40 arcs)    -6.40 ps (40 arcs)
 ======  ===================  ===================  =======================
 
 The revision's views are written from its own routed database by ``make
