@@ -54,7 +54,13 @@ $(ECO_RESULTS)/4_route.odb: $(ECO_RESULTS)/4_grt.odb eco/route.tcl eco/free_over
 	  RUN_LOG_NAME_STEM=4_route run
 	test -s $@
 
-# A repair round on the routed revision's own extraction, routed incrementally
+# A repair round on the routed revision's own extraction, routed incrementally. It runs with
+# ECO_ROUNDS=1 and is off by default: its detailed route costs a whole round 0 of the design
+# and more with each DRT-1231 (runs r18r and r18e), so the recorded revision is routed
+# without it.
+ECO_ROUNDS ?= 0
+ECO_ROUTED := $(if $(filter 1,$(ECO_ROUNDS)),5_route.odb,4_route.odb)
+
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/4_route.odb flow/routed_repair.tcl flow/extract.tcl eco/free_overlaps.py flow/route_kept.tcl
 	free -g
 	flock /var/cache/drt.lock $(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_THREADS) ROUND_ODB=4_route.odb ROUND_SDC=rev.sdc \
@@ -62,8 +68,9 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/4_route.odb flow/routed_repair.tcl fl
 	  RUN_LOG_NAME_STEM=5_round run
 	test -s $@
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb eco/fill.tcl
-	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=$(CURDIR)/eco/fill.tcl RUN_LOG_NAME_STEM=5_fill run
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/$(ECO_ROUTED) eco/fill.tcl
+	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) ECO_FILL_ODB=$(ECO_ROUTED) RUN_SCRIPT=$(CURDIR)/eco/fill.tcl \
+	  RUN_LOG_NAME_STEM=5_fill run
 	cp $(ECO_RESULTS)/rev.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/rev.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) do-6_report do-gds

@@ -1,7 +1,7 @@
 # Revision fill
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb rev.sdc
+load_design $::env(ECO_FILL_ODB) rev.sdc
 
 filler_placement $::env(FILL_CELLS)
 global_connect
