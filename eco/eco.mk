@@ -6,8 +6,10 @@ ECO_BASE_SPEF ?= $(dir $(ECO_BASE))6_final.spef
 ECO_WORK := $(CURDIR)/build/eco
 ECO_RESULTS := $(ECO_WORK)/results/asap7/llc_slice/rev
 ECO_LOGS := $(ECO_WORK)/logs/asap7/llc_slice/rev
+# Thread counts of the recorded revision (run r18e): 4 for the stages, 12 for detailed routing,
+# which then holds most of a 48 GB machine.
 ECO_THREADS ?= 4
-ECO_ROUTE_THREADS ?= 8
+ECO_ROUTE_THREADS ?= 12
 
 # Every stage runs in the flow's environment, with the route stages' cell choices, as the
 # flow variant rev of its own work folder.

@@ -1,0 +1,56 @@
+r18e: the revision ECO on run r18's routed base
+===============================================
+
+Run r18e ran the revision ECO of ``eco/`` on run r18's routed base
+(``6_final.odb`` with its SDC and SPEF), stages 1 to 3 at 4 threads. Detailed
+routing was tried first with the base's wires kept (commit 9900642's
+``eco/route.tcl``, 8 threads) and then, after that attempt was stopped, with
+every signal wire removed (``ECO_ROUTE_FRESH=1``, 12 threads), which is how
+the recorded revision was routed. The repair round on the revision's own
+extraction (``ECO_ROUNDS=1``) was not run.
+
+Edge, placement and repair
+--------------------------
+
+::
+
+    edge: rows 27163.3 um2, less macros with 2.0 um halos and 13 placement blockages: free placement area 26562.8 um2
+    edge: one eleventh is 2414.8 um2 over 172.80 um of rows at the east edge, 13.9746 um, snapped to 259 sites of 0.054 um: 13.986 um
+    edge: core east edge 359.046 -> 345.060 um, die east edge 360.126 -> 346.140 um
+    edge: removed 155720 fill and decap cells; moved 640 end taps to the new edge and removed 64 other taps in the strip; 2213 cells stand in the strip
+    edge: moved 83 east pins by 13.986 um
+    edge: 207 more nets cross the new die edge or the moved stripes
+    place: 2267 cells moved, mean 26.16 um, longest 127.60 um
+    repair: timing after legalization: worst slack max -429.74, min -26.65, tns max -4267.09
+    repair: 971 cells added, 470 resized, 193 moved by legalization, 0 removed
+    repair: timing after repair: worst slack max -63.97, min -10.65, tns max -1282.33
+
+The repair times the nets that kept their wires with the base's extraction
+and the rerouted nets with placement estimates. Global routing of the 4,616
+nets without wires ended with an overflow of 92 (35 on M4, 54 on M6).
+
+Detailed routing with kept wires
+--------------------------------
+
+``eco/free_overlaps.py`` found 4,008 cells added, moved or resized and 2,025
+kept nets with M1 wires or V1 vias on them, whose wires were removed; 6,641
+nets were left to route. Round 0 held 38 GB at 8 threads and counted 8,266,
+14,159 and 19,694 violations at 30%, 60% and 80%; at 90%, about 40 minutes
+in, it stopped with DRT-1231 on ``u_xbar1.g_entry[0].word[249]/SE``, the same
+pin as in run r18r. That pin's net, the scan enable, had lost its wires
+because cells on it moved, and the router found no access point for the pin
+among the kept wires of its neighbours. ``flow/route_kept.tcl`` removed the
+wires of the 5 nets on that cell and routed again in the same session; the
+second round 0 started from the first one's 19,694 markers and added about
+as many again, so the attempt was stopped at 60% of it, 55 minutes after
+detailed routing began.
+
+Round 0 with kept wires took longer than round 0 of the whole design (25 min
+at 12 threads in run r18), because the router builds every worker of the die
+whatever the number of nets left to route, and it still left some 20,000
+violations.
+
+Detailed routing afresh
+-----------------------
+
+To be completed from the run.
