@@ -49,10 +49,17 @@ $(ECO_RESULTS)/4_grt.odb: $(ECO_RESULTS)/3_repair.odb eco/global_route.tcl
 	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=$(CURDIR)/eco/global_route.tcl RUN_LOG_NAME_STEM=4_grt run
 	test -s $@
 
-# Only one detailed route may run on the machine at a time.
+# Only one detailed route may run on the machine at a time. ECO_ROUTE_FRESH=1, the default,
+# removes every signal wire and routes afresh from the guides; with 0 the base's wires are kept
+# for every net that the ECO did not touch (eco/route.tcl). Run r18e tried the kept wires first:
+# round 0 took longer than a whole route's and stopped with DRT-1231, so the revision is routed
+# afresh.
+ECO_ROUTE_FRESH ?= 1
+
 $(ECO_RESULTS)/4_route.odb: $(ECO_RESULTS)/4_grt.odb eco/route.tcl eco/free_overlaps.py flow/route_kept.tcl
 	free -g
-	flock /var/cache/drt.lock $(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/eco/route.tcl \
+	flock /var/cache/drt.lock $(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_THREADS) ECO_ROUTE_FRESH=$(ECO_ROUTE_FRESH) \
+	  RUN_SCRIPT=$(CURDIR)/eco/route.tcl \
 	  RUN_LOG_NAME_STEM=4_route run
 	test -s $@
 

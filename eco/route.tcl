@@ -11,8 +11,10 @@ set block [ord::get_db_block]
 # A kept net with an M1 wire or a V1 via on a cell that was added, moved or resized would short
 # or break spacing there, so eco/free_overlaps.py lists those nets, and their wires go too
 # (their guides stay).
-# With ECO_ROUTE_FRESH=1 every signal wire is removed and the router starts afresh from the
-# guides, as run r16e did (2 h 52 min at 12 threads).
+# With ECO_ROUTE_FRESH=1 (eco/eco.mk's default) every signal wire is removed and the router
+# starts afresh from the guides, as runs r16e and r18e did. With the wires kept (run r18e's
+# first attempt), round 0 took longer than a whole route's and stopped with DRT-1231 on a pin of
+# the scan enable, a net that loses its wires whenever one of its cells moves.
 if {[info exists ::env(ECO_ROUTE_FRESH)] && $::env(ECO_ROUTE_FRESH)} {
   set nets [$block getNets]
   puts "route: removing every signal wire"
