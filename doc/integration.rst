@@ -17,7 +17,8 @@ revision                  die (um)                core (um)
 
 The revision's east edge is 13.986 um (259 placement sites) further west, the
 width that removes one eleventh of the base's free placement area, computed
-from the base's database by the revision's edge stage (run r11e). The ports
+from the base's database by the revision's edge stage (runs r11e, r16e and
+r18e all found 13.986 um). The ports
 and their protocols are specified in `Interface <interface.rst>`_.
 
 Pins
@@ -192,7 +193,22 @@ FF      0.00 ps (72 arcs)    0.00 ps (40 arcs)    -6.40 ps (40 arcs)
 ======  ===================  ===================  =======================
 
 The revision's views are written from its own routed database by ``make
-rev-views``.
+rev-views`` and committed in ``views/llc_slice_rev``. On run r18e's routed
+revision (``make rev-views rev-check-views``) the models agree with the block
+within 0.00 ps on setup, hold and clock-to-output with no load (152 of 152
+arcs at each corner), and within -5.39 ps (SS) and -6.41 ps (FF) at 10 fF.
+The revision's insertion delays (rising edge) are:
+
+==============  ==================  ==================
+clock           SS                  FF
+==============  ==================  ==================
+``core_clk``    505.3 to 695.1 ps   315.7 to 460.5 ps
+``fab_clk``     219.4 to 229.8 ps   143.7 to 150.8 ps
+==============  ==================  ==================
+
+The revision's tree is the base's with the clock buffers of the strip moved
+and the nets rerouted, so its latest arrival is 8.0 ps (SS) later than the
+base's.
 
 The kit has no layout for its SRAM macros, so they stand in the GDS as empty
 cells of the macro's size, and the chip's GDS must take them from the same

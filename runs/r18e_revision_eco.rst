@@ -53,4 +53,62 @@ violations.
 Detailed routing afresh
 -----------------------
 
-To be completed from the run.
+With every signal wire removed (``ECO_ROUTE_FRESH=1``, now the default) and
+12 threads, detailed routing took 1 h 38 min and held 43.1 GB, and ended with
+no violation after round 7 (r16e: 2 violations after round 9, 2 h 52 min):
+
+=====  ======  =====  =====  ===  ==  ==  ==  ==
+round  0       1      2      3    4   5   6   7
+=====  ======  =====  =====  ===  ==  ==  ==  ==
+left   49,847  8,793  6,756  331  64  13  13  0
+=====  ======  =====  =====  ===  ==  ==  ==  ==
+
+``check_antennas`` found no violation. The stage then failed after writing
+``4_route.odb``: the Tcl interpreter stopped on the text ``detail,`` of a
+comment of ``eco/route.tcl``, which had been edited (two comment lines
+added) while the stage ran, so that the running process read the changed
+file at a shifted offset. The database had been written before; the fill,
+final report and GDS stages ran on it.
+
+Timing
+------
+
+The flow's final report on the routed revision (its own extraction, read for
+both corners), against the base's (run r18):
+
+=========================  ==============  ================
+figure                     base r18        revision r18e
+=========================  ==============  ================
+setup, worst               -72.43 ps       -137.39 ps
+hold, worst                -24.40 ps       -70.10 ps
+setup TNS                  -2.86 ns        -4.47 ns
+=========================  ==============  ================
+
+The worst setup endpoint is ``u_pipe1.p1_plru[5]`` and the worst hold
+endpoint at SS is ``u_pipe1.g_plru[23].bits[4]`` (SI, -56.8 ps), both in
+pipe 1, whose cells stood nearest the strip, as in run r16e. The repair's
+-64.0 ps on estimated parasitics became -137.4 ps once routed: the repair
+round on the revision's own extraction, which would address this, was not
+run (``ECO_ROUNDS=1``).
+
+Comparison with the base
+------------------------
+
+``make rev-compare`` on the routed revision (``scripts/compare_revisions.py``):
+
+::
+
+    PASS outline: die east edge 360.126 -> 346.140 um, core east edge 359.046 -> 345.060 um, strip 13.986 um; west, south and north edges kept
+    PASS macros: 22 of 22 macros at their base place and orientation
+    PASS north pins: 1282 of 1282 pins on the same layer and coordinates
+    PASS south pins: 594 of 594 pins on the same layer and coordinates
+    PASS west pins: 39 of 39 pins on the same layer and coordinates
+    PASS east pin order: 83 pins on the east edge, north to south from ahb_hsel to err_irq, same order
+    PASS east pin shift: 83 of 83 pins moved by exactly 13.986 um, same layer and height
+    compare_revisions: standard cells (fill and decaps left out): 106810 in the base, 2944 moved, 64 removed, 470 resized, 971 added
+    PASS cells moved: 3008 of 106810 base cells moved or removed, 2.8% (at most 20%)
+    PASS starting utilization: 13455 um2 of cells at the base's floorplan: 49.5% of the base's rows (27163 um2), 54.4% of the revision's (24747 um2), against 54.5% +- 0.5% for a strip of one eleventh
+
+``make rev-compare-bad`` (one macro moved, two east pins swapped, the 58
+northernmost rows removed, 3.1% of the row area) failed on macros, east pin
+order and shift, and starting utilization (56.1% against 54.5%), as it must.
