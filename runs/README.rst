@@ -420,3 +420,13 @@ routing overflow (GPL-0041) at the end of global placement. The record of each r
      - 51,142 after round 0; 420 after round 3; 2 after round 9
      - 1,332 added, 537 resized, 2,960 moved (2.8% with the 64 removed)
      - not measured
+   * - `r18e <r18e_revision_eco.rst>`_
+     - f6384b1 (ECO scripts), base r18
+     - revision ECO on r18's routed base: edge, placement, repair, global routing, detailed routing with kept wires (stopped after DRT-1231) and then afresh at 12 threads, fill, GDS, views and comparison
+     - -64.0 after the repair (estimates); -137.4 routed
+     - -1.28 after the repair; -4.47 routed
+     - -10.7 after the repair; -70.1 routed
+     - 92 after the global route of the changed nets
+     - 49,847 after round 0; 0 after round 7
+     - 971 added, 470 resized, 2,944 moved (2.8% with the 64 removed)
+     - not measured

@@ -110,8 +110,8 @@ reason = "request addresses are half-line addresses with bits [4:0] ignored; the
 # clock-domain crossings (doc/registers.rst, the register crossing)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cross.err_ack_q", "u_cross.err_req_q", "u_cross.flush_ack_q", "u_cross.flush_req_q", "u_cross.mask_ack_q", "u_cross.mask_req_q"]
-reason = "four-phase request and acknowledge levels of the way-mask, flush and error handshakes, each into a two-stage sync_cell"
+from = ["u_cross.err_ack_q", "u_cross.err_req_q", "u_cross.flush_ack_q", "u_cross.flush_req_q", "u_cross.mask_ack_q", "u_cross.mask_req_q", "u_cross.core_rst_req_q", "u_cross.core_rst_ack_q", "u_cross.fab_rst_req_q", "u_cross.fab_rst_ack_q"]
+reason = "four-phase request and acknowledge levels of the reset, way-mask, flush and error handshakes, each into a two-stage sync_cell"
 
 [[crossing]]
 scheme = "qualified"
