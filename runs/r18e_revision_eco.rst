@@ -112,3 +112,27 @@ Comparison with the base
 ``make rev-compare-bad`` (one macro moved, two east pins swapped, the 58
 northernmost rows removed, 3.1% of the row area) failed on macros, east pin
 order and shift, and starting utilization (56.1% against 54.5%), as it must.
+
+Sign-off
+--------
+
+``signoff run signoff/llc_slice_rev.toml --record -j 7`` on the routed
+revision (commit 32af637's configuration) ended SIGNOFF FAIL: 26 checks
+passed, among them ``equiv``, ``rtl``, ``gatesim``, ``frozen`` (logic, ports,
+pin order and pins, the east pins excepted), ``lvs``, ``drc``, ``routing``,
+``ir``, ``power``, ``mutants`` and ``goals`` (cells moved within a fifth).
+It failed:
+
+- ``crossings``: the four reset handshake registers had no ``[[crossing]]``
+  entry in the revision's configuration (the base's lists them). With them
+  added, ``signoff run --only crossings`` passed;
+- ``slack``: setup -137.4 ps at SS (102 endpoints), output setup -12.0 ps,
+  hold -56.8, -65.3 and -70.2 ps at SS, TT and FF;
+- ``clocks``: port register skew 106.0 ps at SS; clock slew 307.0 ps at TT on
+  43 pins in pipe 1 beside the strip;
+- ``electrical``: slew on 254 pins at SS and 3 capacitance misses.
+
+The figures are in ``runs/signoff.csv``. The base's ``signoff run
+--release`` on r18 ended SIGNOFF FAIL with slack, clocks and electrical
+failing and its record check passing (18 of 18 figures); the revision's
+``--release`` run was not made in this session.
