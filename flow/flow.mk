@@ -161,8 +161,10 @@ global-route: cts
 # With ROUTED_ROUNDS=1 a repair round on the routed design's own extraction
 # (flow/routed_repair.tcl) runs between detailed routing and the stage after routing: the
 # detailed route is kept as 5_2_drt.odb and the round writes 5_2_route.odb in its place.
+# The round routes afresh from the guides (flow/routed_repair.tcl), a detailed route of the whole
+# design, so it runs at the routing stages' thread count.
 ROUTED_ROUNDS ?= 0
-ROUND_THREADS ?= 8
+ROUND_THREADS ?= $(FLOW_ROUTE_THREADS)
 
 detailed-route: global-route
 	$(ORFS_ROUTE) NUM_CORES=$(FLOW_ROUTE_THREADS) $(FLOW_RESULTS)/5_2_route.odb

@@ -1,12 +1,19 @@
 # Repair round on a routed database, with its own extraction
 #
-# One round: extract the routed database in a process of its own (flow/extract.tcl), repair
-# slew, capacitance, setup and hold at both corners with those parasitics, legalize the new
-# and resized cells with every other cell locked, free the nets of the changed cells and route
-# them globally, free the kept nets whose M1 wires or V1 vias lie on a changed cell
-# (eco/free_overlaps.py), and route in detail. The router finds wires on every other net and
-# leaves them alone in its first three rounds. The netlist changes only by buffers, sizing and
-# hold cells: gate cloning, pin swaps and buffer removal stay off.
+# One round: extract the routed database in a process of its own (flow/extract.tcl), remove
+# stacked buffer chains (flow/buffer_chains.tcl), repair slew, capacitance, setup and hold at
+# both corners with those parasitics, legalize the new and resized cells with every other cell
+# locked, free the nets of the changed cells and route them globally, and route in detail.
+# The netlist changes only by buffers, sizing and hold cells: gate cloning, pin swaps and the
+# resizer's own buffer removal stay off.
+#
+# Detailed routing: with ROUND_ROUTE_FRESH=1 (the default) every signal wire is removed and the
+# router starts afresh from the guides, which are the flow's global route for every net that
+# the round did not change. With ROUND_ROUTE_FRESH=0 the other nets keep their wires, the kept
+# nets whose M1 wires or V1 vias lie on a changed cell lose theirs (eco/free_overlaps.py), and
+# the router leaves wired nets alone in its first three rounds. Run r18r tried the kept wires:
+# round 0 held 38 GB and took as long as a whole route's round 0, found 12,812 violations by
+# 90%, and stopped with DRT-1231 on a pin that the round had not touched.
 #
 # Environment: ROUND_ODB and ROUND_SDC (input, in the results folder), ROUND_OUT (output
 # database), ROUND_TAG (stem of the round's own files).
@@ -59,6 +66,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Stacked buffer chains: runs of at least three buffers, each within 5 um of the next and
+# driving only it
+source $::env(PROJECT_ROOT)/flow/buffer_chains.tcl
+set chained [remove_buffer_chains 5 3]
+if {$chained} {
+  puts "routed_repair: timing after the chains' removal, their nets estimated from placement"
+  report_worst_slack -max
+  report_tns
+}
+
 # Repair
 set setup_margin [expr {[info exists ::env(ROUND_SETUP_MARGIN)] ? $::env(ROUND_SETUP_MARGIN) : 5}]
 set hold_margin [expr {[info exists ::env(ROUND_HOLD_MARGIN)] ? $::env(ROUND_HOLD_MARGIN) : 5}]
@@ -66,7 +83,11 @@ set fixed {-skip_gate_cloning -skip_pin_swap -skip_buffer_removal}
 repair_design -verbose
 repair_timing -setup {*}$fixed -sequence sizeup,sizedown,buffer,split -repair_tns 100 \
   -setup_margin $setup_margin -verbose
-repair_timing -hold {*}$fixed -hold_margin $hold_margin -verbose
+# Hold repair keeps 20 ps of setup slack on the paths it delays. Without that margin, in run
+# r18r's round, it took 603 setup endpoints past zero (TNS -1.21 to -26.46 ns on the estimates),
+# most of them crossbar entry words that had met setup before.
+set hold_setup_margin [expr {[info exists ::env(ROUND_HOLD_SETUP_MARGIN)] ? $::env(ROUND_HOLD_SETUP_MARGIN) : 20}]
+repair_timing -hold {*}$fixed -hold_margin $hold_margin -setup_margin $hold_setup_margin -verbose
 puts "routed_repair: timing after the repair, changed nets estimated from placement"
 source $::env(PROJECT_ROOT)/flow/timing_report.tcl
 
@@ -109,6 +130,13 @@ foreach inst [$block getInsts] {
     $net clearGuides
   }
 }
+foreach name $::buffer_chain_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  dict set freed $name 1
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  $net clearGuides
+}
 set removed 0
 dict for {name entry} $before {
   if {[$block findInst $name] eq "NULL"} { incr removed }
@@ -132,20 +160,30 @@ source $::env(PROJECT_ROOT)/flow/global_route.tcl
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/${tag}_congestion.rpt
 orfs_write_db $results/${tag}_grt.odb
 
-# Free the kept nets that lie on changed cells; their guides stay
-exec $::env(OPENROAD_EXE) -exit -no_splash -threads 1 -python \
-  $::env(PROJECT_ROOT)/eco/free_overlaps.py $results/$::env(ROUND_ODB) $results/${tag}_grt.odb \
-  $results/${tag}_overlaps.nets >@ stdout 2>@ stderr
-set file [open $results/${tag}_overlaps.nets]
+# Free every signal net (ROUND_ROUTE_FRESH=1), or the kept nets that lie on changed cells;
+# their guides stay
 set overlaps 0
-foreach name [split [string trim [read $file]] "\n"] {
-  if {$name eq ""} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr overlaps
+if {![info exists ::env(ROUND_ROUTE_FRESH)] || $::env(ROUND_ROUTE_FRESH)} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr overlaps
+  }
+  puts "routed_repair: routing afresh from the guides"
+} else {
+  exec $::env(OPENROAD_EXE) -exit -no_splash -threads 1 -python \
+    $::env(PROJECT_ROOT)/eco/free_overlaps.py $results/$::env(ROUND_ODB) $results/${tag}_grt.odb \
+    $results/${tag}_overlaps.nets >@ stdout 2>@ stderr
+  set file [open $results/${tag}_overlaps.nets]
+  foreach name [split [string trim [read $file]] "\n"] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr overlaps
+  }
+  close $file
 }
-close $file
 set unrouted 0
 set unguided 0
 foreach net [$block getNets] {
@@ -154,7 +192,7 @@ foreach net [$block getNets] {
   incr unrouted
   if {![llength [$net getGuides]]} { incr unguided }
 }
-puts "routed_repair: removed the wires of $overlaps more nets on changed cells; $unrouted nets to route, $unguided without guides"
+puts "routed_repair: removed the wires of $overlaps more nets; $unrouted nets to route, $unguided without guides"
 if {$unguided} { utl::error FLW 961 "routed_repair: $unguided nets to route have no guides" }
 
 # Detailed routing of the freed nets, to the flow's last round
