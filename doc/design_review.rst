@@ -17,7 +17,9 @@ the RTL, and R37 and R38 come from the review of those two fixes and of the
 reset handshakes of the register crossing, which fixed R29. The timing of
 R35 and R36 is confirmed only by the next flow run. R39 to R42 are the
 classes of violation left by the routed and globally routed runs r11 to r16,
-and R43 an error of the integration notes found with them. Each was run as a
+and R43 an error of the integration notes found with them. R44 to R46 come from the
+routed runs r16 to r18, and R47 and R48 from the repair round on the routed
+base (runs r18r and r19). Each was run as a
 directed case on the design as it stood, and the design was changed only
 where the case failed. Each finding names the testbench run (``test=...``)
 or the flow run that covers it. A change to the architecture gets the same
@@ -650,3 +652,36 @@ review and a new row.
        ``FLOW_ROUTE_THREADS``). Run r18, rebuilt from an empty build folder
        at those counts, repeats run r17 figure for figure.
      - run r18
+   * - R47
+     - Every failing setup path into ``u_mem.u_share1.head_word`` on run r18
+       (72 of the 95 failing endpoints, worst -72.4 ps at SS) passes seven
+       buffers in a row that stand 0.3 to 2.3 um apart, each driving only
+       the next; the six upstream of the last add about 95 ps. The tree
+       stage's setup repair built six of them and global routing's repair
+       the seventh.
+     - high
+     - Fixed on the routed database. The repair round
+       (``flow/routed_repair.tcl``) first removes every run of three or more
+       fanout-one buffers whose links are all under 5 um, but for its last
+       buffer (``flow/buffer_chains.tcl``); on r18 this one run matched. The
+       round is part of the base's build (``ROUTED_ROUNDS=1``). Setup after
+       the swaps went from -72.4 to -38.7 ps (run r19). The repair that
+       builds such chains still runs at the tree stage; removing them there
+       changes the tree stage's database and waits for the next rebuild.
+     - run r19
+   * - R48
+     - In the repair round's first trial (run r18r) the setup TNS went from
+       -4.59 to -26.46 ns on estimates. Listing the failing endpoints after
+       each step showed the hold repair as the cause: 69 failing endpoints
+       and -1.21 ns before it, 603 and -26.46 ns after, most of them
+       crossbar entry words taken from met to about -70 ps. A net that the
+       repair splits loses its extraction and is estimated from placement
+       with the platform's signal wire (32 ohm/um, against 12 to 20 on M4 to
+       M7).
+     - medium
+     - Fixed. The round's hold repair keeps 20 ps of setup slack
+       (``-setup_margin 20``). On r18's route it then added one delay cell;
+       the round's routed result has setup TNS -1.72 ns before the swaps and
+       hold -17.8 ps at FF, against -26.7 ps before the round (run r19).
+       The rest of hold is open.
+     - run r19

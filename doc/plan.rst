@@ -542,10 +542,11 @@ south edge beside the memory port's fill data inputs, which is why the memory
 pins now take eight tracks a pin. With them spread, round 0 found 44,929 and
 round 1 left 7,464 (run r16), about r11's rate.
 
-The routed design takes no new cell and no new wire. Detailed routing peaked
-at 37.8 GB in r11, and routing r11's design again after a repair that had
-added 1,807 cells was stopped by the kernel at 43 GB (run r11p). The stage
-after detailed routing (``flow/post_route.tcl``) therefore extracts the
+The stage after detailed routing (and after the repair round below) takes no
+new cell and no new wire. Detailed routing peaked at 37.8 GB in r11, and
+routing r11's design again after a repair that had added 1,807 cells was
+stopped by the kernel at 43 GB (run r11p).
+This stage (``flow/post_route.tcl``) therefore extracts the
 design at both corners and moves the data cells of failing setup paths to a
 faster threshold voltage, whose layout is the same. On r11's routed design it
 took setup from -196.2 to -108.5 ps with 2,679 swaps (run r11v). The stage
@@ -555,25 +556,25 @@ threshold voltage, while that slack is at least 30 ps, and repeats with
 updated timing for up to ten rounds. The extraction runs in an OpenROAD
 process of its own (``flow/extract.tcl``), because OpenRCX writes the wires
 that it extracts again without the detailed router's patches, and the stage's
-database would then lose them (design review R45). Slew and the rest of hold must be met
-before detailed routing.
+database would then lose them (design review R45).
 
-A repair round on the routed database that adds cells is written
-(``flow/routed_repair.tcl``): it extracts the routed design in a process of
-its own, repairs slew, setup and hold at both corners with those parasitics
-(buffers, sizing and hold cells only), legalizes the new and resized cells
-with every other cell locked, routes the freed nets globally, frees the kept
-nets whose M1 wires or V1 vias lie on a changed cell
-(``eco/free_overlaps.py``), and routes in detail while the router leaves the
-wired nets alone in its first rounds. ``make route ROUTED_ROUNDS=1`` runs it
-between detailed routing and the stage after routing; it is off by default.
-Its first trial on the base (run r18r) took setup from -93.9 to -70.6 ps and
-hold from -26.7 to -14.1 ps on estimated parasitics, but its detailed route
-held 38 GB at 8 threads and took as long as round 0 of a whole route, and it
-stopped once with DRT-1231 on a pin that the round had not touched
-(``flow/route_kept.tcl`` then frees that cell's nets and routes again). The
-trial was stopped before it routed, so the round is not yet part of the
-base's build.
+A repair round on the routed database that adds cells follows detailed
+routing (``flow/routed_repair.tcl``, ``ROUTED_ROUNDS=1``, the default from
+run r19 on). It extracts the routed design in a process of its own, removes
+runs of three or more fanout-one buffers that stand within 5 um of each other
+but for their last buffer (``flow/buffer_chains.tcl``, design review R47),
+repairs slew, setup and hold at both corners with those parasitics (buffers,
+sizing and hold cells only; the hold repair keeps 20 ps of setup slack, R48),
+legalizes the new and resized cells with every other cell locked, routes the
+changed nets globally, and then removes every signal wire and routes the
+whole design in detail from the guides. Routing afresh costs a second
+detailed route (1 h 29 min at 12 threads, 44.5 GB in r19), but keeping the
+wires of untouched nets was no cheaper: in run r18r the router still built
+every worker of the die, held 38 GB at 8 threads, found 12,812 violations
+by 90% of round 0 and stopped with DRT-1231 on a pin that the round had not
+touched. On r18's route the round and the swaps after it took setup from
+-72.4 to -38.7 ps, hold at FF from -26.7 to -17.8 ps, and slew and
+capacitance misses from 483 to 61 (run r19).
 
 RTL freeze
 ----------

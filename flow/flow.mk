@@ -158,12 +158,15 @@ cts: detailed-place
 global-route: cts
 	$(ORFS_ROUTE) NUM_CORES=$(FLOW_ROUTE_THREADS) $(FLOW_RESULTS)/5_1_grt.odb
 
-# With ROUTED_ROUNDS=1 a repair round on the routed design's own extraction
-# (flow/routed_repair.tcl) runs between detailed routing and the stage after routing: the
-# detailed route is kept as 5_2_drt.odb and the round writes 5_2_route.odb in its place.
+# With ROUTED_ROUNDS=1, the default from run r19 on, a repair round on the routed design's own
+# extraction (flow/routed_repair.tcl) runs between detailed routing and the stage after
+# routing: the detailed route is kept as 5_2_drt.odb and the round writes 5_2_route.odb in its
+# place. On r18's route it took setup after the swaps from -72.4 to -38.7 ps, hold from -26.7
+# to -17.8 ps and slew and capacitance misses from 483 to 61 (run r19), for a second detailed
+# route of the whole design.
 # The round routes afresh from the guides (flow/routed_repair.tcl), a detailed route of the whole
 # design, so it runs at the routing stages' thread count.
-ROUTED_ROUNDS ?= 0
+ROUTED_ROUNDS ?= 1
 ROUND_THREADS ?= $(FLOW_ROUTE_THREADS)
 
 detailed-route: global-route

@@ -410,6 +410,16 @@ routing overflow (GPL-0041) at the end of global placement. The record of each r
      - 12,812 at 90% of round 0, then DRT-1231 and a second round 0, stopped
      - 878 added, 161 resized
      - not measured
+   * - `r19 <r19_routed_round.rst>`_
+     - 7efcb57 (repair round), base r18
+     - the repair round on r18's detailed route (12 threads): buffer chain removed, repair, route afresh; then the swaps, final report and GDS
+     - -93.9 on r18's route; -79.0 routed again; -38.7 after the swaps
+     - -4.59 on r18's route; -1.72 routed again; -0.157 after the swaps
+     - -26.7 on r18's route; -17.8 routed again and final
+     - 7 in the global route of 1,430 changed nets
+     - 46,858 after round 0; 0 after round 7
+     - 735 added, 50 resized, 6 removed
+     - not measured
    * - `r16e <r16e_revision_eco.rst>`_
      - 6e6ed59 (ECO scripts), base r16
      - revision ECO on r16's routed base: edge, placement, repair, global and detailed routing (12 threads), fill, GDS and comparison
@@ -429,4 +439,14 @@ routing overflow (GPL-0041) at the end of global placement. The record of each r
      - 92 after the global route of the changed nets
      - 49,847 after round 0; 0 after round 7
      - 971 added, 470 resized, 2,944 moved (2.8% with the 64 removed)
+     - not measured
+   * - `r19e <r19e_revision_eco.rst>`_
+     - 7efcb57 (ECO scripts as r18e), base r19
+     - revision ECO on r19's routed base: edge, placement, repair, global routing, detailed routing afresh at 12 threads, fill, GDS, views and comparison
+     - -50.0 after the repair (estimates); -185.3 routed
+     - -0.243 after the repair; -0.968 routed
+     - -10.3 after the repair; -49.7 routed
+     - 54 after the global route of the changed nets
+     - 51,061 after round 0; 0 after round 9
+     - 405 added, 414 resized, 2,927 moved (2.8% with the 64 removed)
      - not measured
