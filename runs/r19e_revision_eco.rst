@@ -86,3 +86,12 @@ checks (``lock``, ``rebuilt``, ``size``, ``placement``, ``design``,
 ``frozen``) and then ended without a verdict, its process gone; it was
 started again, and until it ends the revision's sign-off figures are those
 of run r18e.
+
+The second run of ``signoff run signoff/llc_slice_rev.toml --record -j 7``
+ended SIGNOFF OPEN: 27 checks passed; slack (setup -185.3 ps at SS on 25
+endpoints, outputs -18.2 ps, hold -34.6, -43.5 and -49.9 ps at SS, TT and
+FF), clocks (port register skew 109.0 ps at SS, clock slew 224.3 ps at TT on
+56 pins) and electrical (slew on 242 pins at SS, 2 capacitance misses) are
+open with rows in ``signoff/pending``. On r19, ``signoff run --release``
+ended SIGNOFF FAIL with 27 checks passed (``rebuilt`` and ``record`` among
+them) and slack, clocks and electrical failing.

@@ -18,17 +18,17 @@ llc_slice,wire_length_um,1.41612e+06
 llc_slice_rev,bench_read_bytes_per_cycle,32
 llc_slice_rev,bench_read_hit_cycles,7
 llc_slice_rev,bench_writes_per_cycle,0.5
-llc_slice_rev,cell_area_um2,15961.6
-llc_slice_rev,cells_moved_share,0.0225918
+llc_slice_rev,cell_area_um2,15977.1
+llc_slice_rev,cells_moved_share,0.0223893
 llc_slice_rev,core_area_um2,59439.7
 llc_slice_rev,die_area_um2,60560.7
 llc_slice_rev,excepted_endpoints,440
 llc_slice_rev,exceptions,10
-llc_slice_rev,hold_slack_ns,-0.070188
+llc_slice_rev,hold_slack_ns,-0.049881
 llc_slice_rev,max_delays_ns,1
 llc_slice_rev,period_ns,1
-llc_slice_rev,power_mw,185.272
-llc_slice_rev,setup_slack_ns,-0.13739
+llc_slice_rev,power_mw,185.3
+llc_slice_rev,setup_slack_ns,-0.185325
 llc_slice_rev,synth_cells,79795
 llc_slice_rev,timed_endpoints,94056
-llc_slice_rev,wire_length_um,1.47996e+06
+llc_slice_rev,wire_length_um,1.48535e+06
