@@ -680,8 +680,9 @@ review and a new row.
        M7).
      - medium
      - Fixed. The round's hold repair keeps 20 ps of setup slack
-       (``-setup_margin 20``). On r18's route it then added one delay cell;
-       the round's routed result has setup TNS -1.72 ns before the swaps and
-       hold -17.8 ps at FF, against -26.7 ps before the round (run r19).
-       The rest of hold is open.
+       (``-setup_margin 20``). On r18's route it then reported one delay
+       cell (and left 462, R49); the round's routed result has setup TNS
+       -1.72 ns before the swaps and hold -17.8 ps at FF, against -26.7 ps
+       before the round (run r19). The resizer's hold repair has since left
+       the round (R49).
      - run r19

@@ -173,14 +173,26 @@ detailed-route: global-route
 	$(ORFS_ROUTE) NUM_CORES=$(FLOW_ROUTE_THREADS) $(FLOW_RESULTS)/5_2_route.odb
 
 route: detailed-route
-	$(if $(filter 1,$(ROUTED_ROUNDS)),$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_2_round.done)
+	$(if $(filter 1 2,$(ROUTED_ROUNDS)),$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_2_round.done)
 	$(ORFS_ROUTE) NUM_CORES=$(FLOW_ROUTE_THREADS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+	$(if $(filter 2,$(ROUTED_ROUNDS)),$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_2_round2.done)
+	$(if $(filter 2,$(ROUTED_ROUNDS)),$(ORFS_ROUTE) NUM_CORES=$(FLOW_ROUTE_THREADS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc)
 
 $(FLOW_RESULTS)/5_2_round.done:
 	test -e $(FLOW_RESULTS)/5_2_drt.odb || cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_drt.odb
 	flock /var/cache/drt.lock $(ORFS_ROUTE) NUM_CORES=$(ROUND_THREADS) ROUND_ODB=5_2_drt.odb ROUND_SDC=5_1_grt.sdc \
 	  ROUND_OUT=5_2_route.odb ROUND_TAG=5_2_round RUN_SCRIPT=$(CURDIR)/flow/routed_repair.tcl \
 	  RUN_LOG_NAME_STEM=5_2_round run
+	touch $@
+
+# The second round (ROUTED_ROUNDS=2) starts from the first round's result after the stage after
+# routing has swapped threshold voltages (5_2_post_route.odb, flow/post_route.tcl), and writes
+# 5_2_route.odb again, so that the stage after routing runs once more on it.
+$(FLOW_RESULTS)/5_2_round2.done: $(FLOW_RESULTS)/5_2_round.done
+	cp $(FLOW_RESULTS)/5_2_post_route.odb $(FLOW_RESULTS)/5_2_round1.odb
+	flock /var/cache/drt.lock $(ORFS_ROUTE) NUM_CORES=$(ROUND_THREADS) ROUND_ODB=5_2_round1.odb ROUND_SDC=5_1_grt.sdc \
+	  ROUND_OUT=5_2_route.odb ROUND_TAG=5_2_round2 RUN_SCRIPT=$(CURDIR)/flow/routed_repair.tcl \
+	  RUN_LOG_NAME_STEM=5_2_round2 run
 	touch $@
 
 gds: route

@@ -19,17 +19,12 @@ set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set hold_target $::env(HOLD_PIN_MARGIN)
 set setup_floor $::env(HOLD_PIN_SETUP_FLOOR)
-set pin_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 estimate_parasitics -global_routing
 puts "hold_pins: timing after the repair at global routing"
 source $::env(PROJECT_ROOT)/flow/timing_report.tcl
 
-# Return the cell that now drives a pin
-proc pin_driver {pin} {
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  return [get_full_name [$driver instance]]
-}
+source $::env(PROJECT_ROOT)/flow/hold_cells.tcl
 
 # A pass chooses and places the cells, legalizes them and routes their nets. Legalization
 # moves some cells from their pins and the incremental route changes some nets, so a second
@@ -70,76 +65,12 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
 
-  # Put the smallest cell at each failing pin that has setup room for it, beside the pin, and
-  # step the new cells up together while their pins miss hold, one step back for good where
-  # setup falls below its floor. A pin still short with the largest cell gets another cell in
-  # front of the first, up to three; scan inputs between clock groups needed over 100 ps at
-  # global routing in a probe of this step. A macro pin can lie far from the macro's origin.
-  set max_stages 3
-  set last_index [expr {[llength $pin_cells] - 1}]
-  set size {}
-  set counts [lrepeat [llength $pin_cells] 0]
-  set no_room 0
-  for {set stage 1} {$stage <= $max_stages} {incr stage} {
-    set fresh {}
-    foreach name $endpoints {
-      set pin [get_pins $name]
-      if {[get_property $pin slack_min] >= $hold_target} continue
-      if {$stage > 1 && (![dict exists $size $name] || [dict get $size $name] != $last_index)} continue
-      if {[get_property $pin slack_max] < 2 * $setup_floor} {
-        if {$stage == 1} { incr no_room }
-        continue
-      }
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      insert_buffer -buffer_cell [lindex $pin_cells 0] -load_pins $pin \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name hold_pin_${pass}_$added -net_name hold_pin_net_${pass}_$added
-      incr added
-      dict set size $name 0
-      lappend fresh $name
-    }
-    if {![llength $fresh]} break
-    set settled {}
-    for {set round 1} {$round <= $last_index} {incr round} {
-      set stepped {}
-      foreach name $fresh {
-        if {[dict exists $settled $name]} continue
-        set index [dict get $size $name]
-        set pin [get_pins $name]
-        if {$index < $last_index && [get_property $pin slack_min] < $hold_target} {
-          dict set size $name [incr index]
-          replace_cell [pin_driver $pin] [lindex $pin_cells $index]
-          lappend stepped $name
-        }
-      }
-      if {![llength $stepped]} break
-      set back 0
-      foreach name $stepped {
-        set pin [get_pins $name]
-        if {[get_property $pin slack_max] < $setup_floor} {
-          set index [expr {[dict get $size $name] - 1}]
-          dict set size $name $index
-          dict set settled $name 1
-          replace_cell [pin_driver $pin] [lindex $pin_cells $index]
-          incr back
-        }
-      }
-      puts "hold_pins: cell $stage, round $round, [llength $stepped] cells stepped up, $back stepped back"
-    }
-    foreach name $fresh {
-      set index [dict get $size $name]
-      lset counts $index [expr {[lindex $counts $index] + 1}]
-    }
-    puts "hold_pins: cell $stage in front of [llength $fresh] pins"
-  }
-  set short 0
-  foreach name [dict keys $size] {
-    if {[get_property [get_pins $name] slack_min] < $hold_target} { incr short }
-  }
-  puts "hold_pins: pass $pass, $added delay cells at [dict size $size] pins (HB1 to HB4: [join $counts {, }]),\
-    $short pins still short of the margin, $no_room left without setup room"
+  # A delay cell of its own at each failing pin with setup room (flow/hold_cells.tcl)
+  set result [put_hold_cells $endpoints $hold_target $setup_floor hold_pin_${pass}_ hold_pin_net_${pass}_ $added]
+  set added [dict get $result next]
+  puts "hold_pins: pass $pass, $added delay cells at [dict size [dict get $result pins]] pins\
+    (HB1 to HB4: [join [dict get $result counts] {, }]), [dict get $result short] pins still short of the margin,\
+    [dict get $result no_room] left without setup room"
   report_worst_slack -max
   report_worst_slack -min
 
