@@ -18,8 +18,9 @@ reset handshakes of the register crossing, which fixed R29. The timing of
 R35 and R36 is confirmed only by the next flow run. R39 to R42 are the
 classes of violation left by the routed and globally routed runs r11 to r16,
 and R43 an error of the integration notes found with them. R44 to R46 come from the
-routed runs r16 to r18, and R47 and R48 from the repair round on the routed
-base (runs r18r and r19). Each was run as a
+routed runs r16 to r18, R47 and R48 from the repair round on the routed
+base (runs r18r and r19), and R49 to R52 from the second round on the base
+and the round on the revision (runs r20a, r20 and r20e). Each was run as a
 directed case on the design as it stood, and the design was changed only
 where the case failed. Each finding names the testbench run (``test=...``)
 or the flow run that covers it. A change to the architecture gets the same
@@ -686,3 +687,60 @@ review and a new row.
        before the round (run r19). The resizer's hold repair has since left
        the round (R49).
      - run r19
+   * - R49
+     - In run r19's round the resizer's hold repair, held to 20 ps of setup
+       slack, reported one delay cell (RSZ-0032) and left 462 at the
+       drivers of the nets it worked on (the report counts its last pass
+       only). Hold at FF went only from -26.7 to -17.8 ps, and 11 of those
+       cells drove up to 129 um of wire to scan inputs, their outputs among
+       the round's 61 slew and capacitance misses with slews up to 0.58 ns.
+     - high
+     - Fixed. The round no longer runs the resizer's hold repair
+       (``ROUND_RESIZER_HOLD=1`` brings it back); each endpoint under the
+       5 ps margin gets a delay cell of its own at its pin, where its setup
+       slack allows (``flow/hold_cells.tcl``, the step that global routing
+       already used). On the revision (run r20e) hold at FF went from -49.9
+       to -3.1 ps at sign-off and slew misses at SS from 242 to 35.
+     - runs r19, r20e
+   * - R50
+     - Port register skew is 109 to 110 ps at SS on the base and on the
+       revision, against 50 ps. Of the 106 port registers over the limit on
+       run r19, 95 hang below ``clkbuf_5_6_0_core_clk_regs``: the branch to
+       the memory port's pin registers and the crossbar 0 response
+       registers in the south-west runs east of the block's middle and back
+       west over nets of 119 and 159 um, and arrives 64 to 112 ps after the
+       mean. The same branch launches the crossbar 0 response outputs
+       (-14.4 ps on r19).
+     - high
+     - Open. An edit of the routed tree that removes the branch's head
+       buffer and moves its repeaters toward their loads
+       (``flow/clock_branch.tcl``, ``ROUND_CLOCK_BRANCHES=1``) took the worst
+       of them only to 89.7 ps, with 108 still over, and hold at FF to
+       -44.1 ps after the repair (trial r20a), so it is off. The branch is
+       built by the tree stage, where the fix belongs at the next rebuild.
+     - run r20a
+   * - R51
+     - The worst setup path of run r19 (-38.7 ps at SS) ends at the skid
+       clock gate's enable. Its last cell, an inverter that drives only that
+       enable, takes its input from the far end of three buffers that carry
+       the signal east to the shared queue, and stands there, 138 um from
+       the gate: 288 um of detour.
+     - medium
+     - The repair round gives such a driver its input from the start of the
+       chain and moves it halfway to its load (``flow/retap.tcl``; buffers
+       pass the signal unchanged). On placement estimates the enable went
+       from -19.7 to +159.5 ps (probe on r19); on run r20 setup at SS passes
+       at sign-off, outputs aside (-14.9 ps, R50).
+     - run r20
+   * - R52
+     - Clock slew at TT was 183.3 ps on four pins of run r19, against 60 ps:
+       a BUFx12 of pipe 0's fill group drove ten registers over 149 um of
+       wire.
+     - medium
+     - The repair round puts a tree buffer at the centre of the loads of each
+       clock net whose load slew exceeds 100 ps at the worst corner
+       (``flow/clock_branch.tcl``); on r19's extraction two nets qualified,
+       at 234.0 and 155.3 ps at SS. On run r20 clock slew at TT is 75.3 ps
+       on 2 pins of a crossbar 0 entry group that the step did not take
+       (69.5 ps at SS on placement estimates in the probe); open.
+     - run r20

@@ -559,22 +559,36 @@ that it extracts again without the detailed router's patches, and the stage's
 database would then lose them (design review R45).
 
 A repair round on the routed database that adds cells follows detailed
-routing (``flow/routed_repair.tcl``, ``ROUTED_ROUNDS=1``, the default from
-run r19 on). It extracts the routed design in a process of its own, removes
-runs of three or more fanout-one buffers that stand within 5 um of each other
-but for their last buffer (``flow/buffer_chains.tcl``, design review R47),
-repairs slew, setup and hold at both corners with those parasitics (buffers,
-sizing and hold cells only; the hold repair keeps 20 ps of setup slack, R48),
-legalizes the new and resized cells with every other cell locked, routes the
-changed nets globally, and then removes every signal wire and routes the
-whole design in detail from the guides. Routing afresh costs a second
-detailed route (1 h 29 min at 12 threads, 44.5 GB in r19), but keeping the
-wires of untouched nets was no cheaper: in run r18r the router still built
-every worker of the die, held 38 GB at 8 threads, found 12,812 violations
-by 90% of round 0 and stopped with DRT-1231 on a pin that the round had not
-touched. On r18's route the round and the swaps after it took setup from
--72.4 to -38.7 ps, hold at FF from -26.7 to -17.8 ps, and slew and
-capacitance misses from 483 to 61 (run r19).
+routing (``flow/routed_repair.tcl``; ``ROUTED_ROUNDS=1`` from run r19 on, and
+2 for a second round on the first one's swapped result). It extracts the
+routed design in a process of its own, removes runs of three or more
+fanout-one buffers that stand within 5 um of each other but for their last
+buffer (``flow/buffer_chains.tcl``, design review R47), gives a driver whose
+only load lies at the far end of a buffer chain's detour its input from the
+chain's start (``flow/retap.tcl``, R51), puts a tree buffer at the loads of a
+clock net whose load slew exceeds 100 ps (R52), repairs slew and setup at
+both corners with those parasitics (buffers and sizing), and gives each
+endpoint under the hold margin a delay cell of its own at its pin
+(``flow/hold_cells.tcl``). The resizer's hold repair, which delays a driver's
+whole net, left 462 cells at their drivers in run r19's round and is no
+longer used there (R48, R49). The round legalizes the new, resized and moved
+cells with every other cell locked, routes the changed nets globally, and
+then removes every signal wire and routes the whole design in detail from the
+guides. Routing afresh costs a second detailed route (1 h 29 min at 12
+threads, 44.5 GB in r19), but keeping the wires of untouched nets was no
+cheaper: in run r18r the router still built every worker of the die, held
+38 GB at 8 threads, found 12,812 violations by 90% of round 0 and stopped
+with DRT-1231 on a pin that the round had not touched. On r18's route the
+first round and the swaps after it took setup from -72.4 to -38.7 ps, hold
+at FF from -26.7 to -17.8 ps, and slew and capacitance misses from 483 to 61
+(run r19); on the revision the round took setup from -185.3 to -62.9 ps and
+hold at FF from -49.9 to -3.1 ps at sign-off (run r20e).
+
+Port register skew (109 to 110 ps at SS against 50 ps on r19 and r20e) comes
+from one late branch of the register tree (design review R50): an edit of
+that branch on the routed database did not bring it within the limit (trial
+r20a), so it is left to the tree stage at the next rebuild, where the branch
+is built.
 
 RTL freeze
 ----------
@@ -615,9 +629,10 @@ east pins with it in the same order, legalizes the cells that stood in the
 strip, and repairs timing with buffers, sizing and hold cells only, first on
 the base's extraction with placement estimates for the rerouted nets, and
 again, after routing, on the revision's own extraction (the repair round
-above). Only the nets whose pins changed and the nets with M1 wires or V1
-vias on a changed cell are routed again; every other net keeps the base's
-wires (run r16e removed every wire and routed for 2 h 52 min). Every
+above, ``ECO_ROUNDS=1``, the default from run r20e on). Both routes remove
+every signal wire and route afresh from the guides (``ECO_ROUTE_FRESH=1``):
+keeping the base's wires for the untouched nets was tried in run r18e, took
+longer than a whole route's round 0 and stopped with DRT-1231. Every
 macro and every north, south and west pin keeps its base coordinates. The
 strip holds one eleventh of the free area, so at an even density about 9% of
 the cells move, within the limit of one fifth. The revision ends at 55%

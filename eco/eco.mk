@@ -63,11 +63,12 @@ $(ECO_RESULTS)/4_route.odb: $(ECO_RESULTS)/4_grt.odb eco/route.tcl eco/free_over
 	  RUN_LOG_NAME_STEM=4_route run
 	test -s $@
 
-# A repair round on the routed revision's own extraction, routed incrementally. It runs with
-# ECO_ROUNDS=1 and is off by default: its detailed route costs a whole round 0 of the design
-# and more with each DRT-1231 (runs r18r and r18e), so the recorded revision is routed
-# without it.
-ECO_ROUNDS ?= 0
+# A repair round on the routed revision's own extraction (flow/routed_repair.tcl), which routes
+# the whole revision again from the guides. It is on by default from run r20e on: on run r19e's
+# route it took setup at SS from -185.3 to -62.9 ps, hold at FF from -49.9 to -3.1 ps and slew
+# misses at SS from 242 to 35 (signoff run --record), for a second detailed route of 1 h 37 min
+# at 12 threads (peak 44.5 GB). ECO_ROUNDS=0 leaves it out.
+ECO_ROUNDS ?= 1
 ECO_ROUTED := $(if $(filter 1,$(ECO_ROUNDS)),5_route.odb,4_route.odb)
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/4_route.odb flow/routed_repair.tcl flow/extract.tcl eco/free_overlaps.py flow/route_kept.tcl

@@ -420,6 +420,26 @@ routing overflow (GPL-0041) at the end of global placement. The record of each r
      - 46,858 after round 0; 0 after round 7
      - 735 added, 50 resized, 6 removed
      - not measured
+   * - `r20a <r20a_clock_branch_trial.rst>`_
+     - 49794de (repair round, clock branch edit on), base r19
+     - second repair round on r19's routed and swapped database, stopped at the start of its detailed routing on its own timing
+     - -38.7 on r19's extraction; -131.1 after the edits; -14.8 after the repair (estimated)
+     - -0.157 on r19's extraction; -0.056 after the repair (estimated)
+     - -17.8 on r19's extraction; -86.6 after the edits; -44.1 after the repair
+     - 6 in the global route of 2,322 changed nets
+     - not run
+     - 1,389 added, 69 resized, 4 removed
+     - not measured
+   * - `r20 <r20_second_round.rst>`_
+     - 49794de (repair round, clock branch edit off), base r19
+     - second repair round on r19's routed and swapped database (12 threads): retap, clock leaf buffers, repair, delay cells at pins, route afresh; then the swaps, final report, GDS, views and sign-off record
+     - -38.7 on r19's extraction; -21.4 routed again; -9.4 after the swaps; core setup passes and outputs -14.9 at sign-off
+     - -0.157 on r19's extraction; -0.246 routed again; -0.018 after the swaps
+     - -17.8 on r19's extraction; -11.9 routed again; -9.2 after the swaps; -15.6 at sign-off (FF)
+     - 0 in the global route of 1,544 changed nets
+     - 47,739 after round 0; 0 after round 7
+     - 849 added, 29 resized, 2 removed
+     - not measured
    * - `r16e <r16e_revision_eco.rst>`_
      - 6e6ed59 (ECO scripts), base r16
      - revision ECO on r16's routed base: edge, placement, repair, global and detailed routing (12 threads), fill, GDS and comparison
@@ -449,4 +469,14 @@ routing overflow (GPL-0041) at the end of global placement. The record of each r
      - 54 after the global route of the changed nets
      - 51,061 after round 0; 0 after round 9
      - 405 added, 414 resized, 2,927 moved (2.8% with the 64 removed)
+     - not measured
+   * - `r20e <r20e_revision_round.rst>`_
+     - 49794de less the retap and clock steps (repair round), revision r19e
+     - the repair round on r19e's routed revision: repair, delay cells at pins, routing afresh at 12 threads; fill, GDS, views, comparison, sign-off record
+     - -185.3 on r19e's route; -68.9 routed again; -62.9 at sign-off
+     - -0.882 on r19e's route; -0.474 routed again; -0.389 at sign-off
+     - -49.9 on r19e's route; -7.3 routed again; -3.1 at sign-off (FF)
+     - 8 in the global route of 2,776 changed nets
+     - 51,661 after round 0; 0 after round 7
+     - 1,557 added, 128 resized, 6 removed (round); 2,932 moved from the base (2.8%)
      - not measured

@@ -6,9 +6,10 @@ and swapped database (``make gds ROUTED_ROUNDS=2``, ``5_2_round1.odb``), with
 the round's new steps all on: the late clock branch edit
 (``flow/clock_branch.tcl``), the retap of far drivers (``flow/retap.tcl``),
 buffers on slow clock leaves and delay cells at the pins short of hold
-(``flow/hold_cells.tcl``). It was stopped before its global routing, on its
-own timing, and the round was started again with the clock branch edit off
-(run r20). A first start before it had stopped at legalization
+(``flow/hold_cells.tcl``). It added 1,389 cells, resized 69 and removed 4,
+and routed the 2,322 changed nets globally (overflow 6); it was stopped at
+the start of its detailed routing, on its own timing, and the round was
+started again with the clock branch edit off (run r20). A first start before it had stopped at legalization
 (``DPL-0033``): the round locked every cell whose master had not changed, the
 moved clock buffers among them, so they stayed on a macro and off the site
 grid; the lock now also compares the place.

@@ -2,33 +2,33 @@ name,figure,value
 llc_slice,bench_read_bytes_per_cycle,32
 llc_slice,bench_read_hit_cycles,7
 llc_slice,bench_writes_per_cycle,0.5
-llc_slice,cell_area_um2,15930.6
+llc_slice,cell_area_um2,15982.1
 llc_slice,core_area_um2,61856.5
 llc_slice,die_area_um2,63007.6
 llc_slice,excepted_endpoints,440
 llc_slice,exceptions,10
-llc_slice,hold_slack_ns,-0.017783
+llc_slice,hold_slack_ns,-0.015578
 llc_slice,max_delays_ns,1
 llc_slice,period_ns,1
-llc_slice,power_mw,185.03
-llc_slice,setup_slack_ns,-0.038695
+llc_slice,power_mw,185.134
+llc_slice,setup_slack_ns,-0.014881
 llc_slice,synth_cells,79795
 llc_slice,timed_endpoints,94056
-llc_slice,wire_length_um,1.41612e+06
+llc_slice,wire_length_um,1.41764e+06
 llc_slice_rev,bench_read_bytes_per_cycle,32
 llc_slice_rev,bench_read_hit_cycles,7
 llc_slice_rev,bench_writes_per_cycle,0.5
-llc_slice_rev,cell_area_um2,15977.1
-llc_slice_rev,cells_moved_share,0.0223893
+llc_slice_rev,cell_area_um2,16075.4
+llc_slice_rev,cells_moved_share,0.0221026
 llc_slice_rev,core_area_um2,59439.7
 llc_slice_rev,die_area_um2,60560.7
 llc_slice_rev,excepted_endpoints,440
 llc_slice_rev,exceptions,10
-llc_slice_rev,hold_slack_ns,-0.049881
+llc_slice_rev,hold_slack_ns,-0.00307
 llc_slice_rev,max_delays_ns,1
 llc_slice_rev,period_ns,1
-llc_slice_rev,power_mw,185.3
-llc_slice_rev,setup_slack_ns,-0.185325
+llc_slice_rev,power_mw,185.47
+llc_slice_rev,setup_slack_ns,-0.06292
 llc_slice_rev,synth_cells,79795
 llc_slice_rev,timed_endpoints,94056
-llc_slice_rev,wire_length_um,1.48535e+06
+llc_slice_rev,wire_length_um,1.4883e+06
