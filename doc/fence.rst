@@ -228,9 +228,13 @@ collector, with the requester id, and for the port's errors the address.
 The tracker reports one FENCE_LIMIT pulse per cycle. When both pipes report in
 the same cycle, pipe 0's requester id is given. FENCE_LIMIT has no address.
 
-A write beyond the limit delays the acknowledgement of the newest closed
-epoch, so no acknowledgement comes before a write that preceded it. A fence
-copy beyond the limit is decided on each pipe alone. The copies can therefore
+Outside the window given under Fences in `Interface <interface.rst>`_, a
+write beyond the limit delays the acknowledgement of the newest closed epoch,
+so no acknowledgement comes before a write that preceded it. A write sampled
+in the three cycles before the edge that samples an acknowledgement that
+lowers the count may instead count into the next epoch, because readiness is
+registered one cycle before the grant. A fence copy beyond the limit is
+decided on each pipe alone. The copies can therefore
 be dropped on one pipe and accepted on the other, and the requester then gets
 fewer acknowledgements than it sent fences until the next core reset. The
 acknowledgements that do come are never early: the *k*-th acknowledgement is

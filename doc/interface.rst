@@ -230,10 +230,13 @@ its acknowledgement is sampled. A requester may hold at most ``EPOCHS`` fences (
 built, legal values are 1 to 3), and it must send no write or fence while it
 holds that many. The slice checks this per channel, when
 a request arrives, against the fences whose copy on that channel it has taken
-and not yet acknowledged. A request sent within two cycles of an
-acknowledgement that lowers the count may be judged either way, so a test of
-the limit must stay clear of that window. The outcomes of a request over the
-limit are listed under `Protocol errors`_.
+and not yet acknowledged. A write or fence copy sampled in the three cycles
+before the edge that samples an acknowledgement that lowers the count may be
+judged either way, and a write judged over the limit there may count into the
+next epoch instead of delaying that acknowledgement. A request sampled at or
+after that edge is judged against the lowered count. A test of the limit must
+stay clear of that window. The outcomes of a request over the limit are listed
+under `Protocol errors`_.
 
 Memory port
 -----------
@@ -257,7 +260,9 @@ write-back       1                  ``addr``, ``mask`` and ``data``, tag has no 
 
 A fill request asks for one half-line. Its tag is ``{pipe, entry}``, where
 ``entry`` is one of the pipe's eight miss-table entries, so at most 16 fill
-requests are outstanding and no tag is reused before its fill is taken. A
+requests are outstanding and no tag is reused before its fill is taken. The
+slice may send a fill request for a half-line whose earlier fill request is
+still outstanding. A
 write-back carries one dirty half-line with the byte-valid bits of that half
 as its mask. Bytes outside the mask must not be written. A write-back with a
 zero mask can occur (a line allocated by a zero-mask write) and changes
@@ -329,12 +334,15 @@ A way mask limits which ways of its pipe a miss may allocate. It does not
 affect hits, so a line in a way that is no longer enabled still hits until it
 is evicted or flushed. A write of a new mask takes effect for all requests
 sampled 50 ``core_clk`` cycles or more after the data phase of the AHB write
-ends. Requests sampled earlier may use either the old or the new mask. Each
-request uses one mask for its whole life, so no request is lost or hangs when
-the mask changes under it, even when all newly enabled ways are busy with a
-fill. A test can observe the mask through evictions: with a one-way mask,
-every miss to a set evicts the line held in that way. Among several enabled
-ways the choice of the victim is free (the slice uses a pseudo-LRU order), so
+ends. Requests sampled earlier may use either the old or the new mask. A
+request that waits inside the slice takes the mask in force each time it is
+issued again, so a miss that waited under the old mask may allocate under the
+new one. No request is lost or hangs when the mask changes under it, even when
+all newly enabled ways are busy with a fill. A test can observe the mask
+through evictions: with a one-way mask, every miss to a set evicts the line
+held in that way. A miss takes an enabled way that holds no line before it
+evicts a line. Among several enabled ways that hold lines the choice of the
+victim is free (the slice uses a pseudo-LRU order), so
 a test must not depend on which of them a miss evicts.
 
 Protocol errors
@@ -349,8 +357,8 @@ bit    name             cause                                             what t
 2      ``REQ_CREDIT``   request (any op) sampled while the crossbar       drops it and owes no credit for it                 ``req_id``, ``req_addr``
                         holds no credit on that channel
 3      ``FENCE_LIMIT``  write or fence copy while the requester holds     a write is taken and counted into the epoch of     ``req_id``, address zero
-                        ``EPOCHS`` fences on that channel                 the newest fence held, whose acknowledgement then
-                                                                          waits for it. A fence copy is dropped, its credit
+                        ``EPOCHS`` fences on that channel, outside the    the newest fence held, whose acknowledgement then
+                        window of `Fences`_                               waits for it. A fence copy is dropped, its credit
                                                                           is returned, and it is never acknowledged
 4      ``FILL_TAG``     fill whose tag names no miss-table entry          takes the fill and discards it                     id and address zero
                         waiting for a fill
@@ -362,7 +370,9 @@ A discarded or dropped request has no other effect. In particular a discarded
 write does not count for fences. The slice keeps its own count of the
 crossbar's credits on each channel (credits pulsed since ``xbar_link_up`` rose,
 less requests sampled), so a request is checked whether or not a buffer entry
-happens to be free.
+happens to be free. The count includes a credit from the edge at which the
+crossbar samples it, so a request sampled at that same edge takes the credit
+without an error.
 
 The limit is judged on each channel alone, so a crossbar that breaks it can
 have one copy of a fence taken and the other refused. The requester then
@@ -413,8 +423,11 @@ line
 an eviction and a fill of the same line        the write-back of each dirty half is sent before any fill
                                                request for that half (R4), so the fill returns the
                                                written-back data
-a read that waited on a fill that failed       it responds with ``rsp_err`` = 1. A later read of the
-                                               half-line requests a new fill
+a fill that fails                              the read whose miss sent the fill request responds with
+                                               ``rsp_err`` = 1. Another read of the half-line sampled no
+                                               later than the edge that takes the fill may respond with
+                                               ``rsp_err`` = 1 or with data from a new fill. A later read
+                                               requests a new fill
 requests replayed after an allocation or lock  invisible at the ports except in latency. Requests keep their
                                                channel order
 two pipes and one requester's fence            acknowledged after both copies have arrived and the epoch's
@@ -481,8 +494,8 @@ Resets across the register crossing
 The order of events above holds at any ratio and phase of ``core_clk`` and
 ``fab_clk``, because no handshake between the two domains counts cycles of
 the other clock. The latencies in cycles are given at the specification's
-clocks, and at other ratios they follow the slower clock. Each reset is passed to the other domain by a four-phase
-reset handshake of its own, and the way-mask, flush and error handshakes
+clocks. At other ratios each of them is at most 20 cycles of the slower clock.
+Each reset is passed to the other domain by a four-phase reset handshake of its own, and the way-mask, flush and error handshakes
 stand still on both sides from the moment that either side sees the reset
 until that handshake has gone round, so that neither side acts on a level
 sent before the reset (see `Registers <registers.rst>`_). The crossing test

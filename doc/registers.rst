@@ -37,7 +37,8 @@ offset  register         field    access      reset    meaning
 A write of zero to a way mask is refused. The register keeps its value and
 the transfer ends with an ERROR response. START always reads 0, and a write of
 1 to START while BUSY is 1 is ignored. You can write START and clear DONE in
-one write.
+one write. A clear of DONE in the cycle in which a flush completes leaves DONE
+set, and a START in that cycle is ignored.
 
 Error bits
 ~~~~~~~~~~
@@ -54,9 +55,9 @@ bit  name             event
 ===  ===============  =====================================================
 
 An event sets its bit, and an event in the same cycle as a write that clears
-the bit leaves it set. ``err_irq`` is a register that is 1 in the cycle after
-``ERR_STATUS & ERR_ENABLE`` becomes non-zero and 0 in the cycle after it
-becomes zero.
+the bit leaves it set. ``err_irq`` is a register that loads at the same
+``fab_clk`` edge as ``ERR_STATUS`` and ``ERR_ENABLE``, so it is 1 exactly while
+``ERR_STATUS & ERR_ENABLE`` is non-zero.
 
 The first error is captured in ``ERR_INFO``, ``ERR_ADDR_LO`` and
 ``ERR_ADDR_HI`` when it arrives while ``ERR_STATUS`` is zero. The capture
@@ -64,7 +65,8 @@ holds while ``ERR_STATUS`` is non-zero, and the three registers return to
 zero when a write brings ``ERR_STATUS`` to zero. When several events occur in
 one core cycle, the lowest-numbered bit supplies the capture, and between the
 two pipes' events of one bit, pipe 0 wins. ``FENCE_LIMIT`` has no address and
-captures address 0.
+captures address 0. An event in the same cycle as a write that clears every
+set bit is captured as the first error.
 
 AHB behaviour
 -------------
@@ -77,17 +79,17 @@ path from an AHB input to an AHB output cannot fit in 1.25 ns of input delay
 plus 1.25 ns of output delay. Read data is therefore loaded at the end of the
 address phase.
 
-================================  ====================  =========  ===========
-transfer                          data-phase cycles     response   effect
-================================  ====================  =========  ===========
-IDLE or BUSY, or not selected     1                     OKAY       none
-legal read                        1                     OKAY       none
-legal write (not a way mask)      1                     OKAY       written
-way mask write, non-zero data     2 (one wait state)    OKAY       written
-way mask write of zero            3 (wait, then ERROR)  ERROR      none
-unmapped offset (0x20 to 0xFC)    2                     ERROR      none
-other size, or unaligned          2                     ERROR      none
-================================  ====================  =========  ===========
+========================================  ====================  =========  ===========
+transfer                                  data-phase cycles     response   effect
+========================================  ====================  =========  ===========
+IDLE or BUSY, or not selected             1                     OKAY       none
+legal read                                1                     OKAY       none
+legal write (not a way mask)              1                     OKAY       written
+way mask write, non-zero data             2 (one wait state)    OKAY       written
+way mask write of zero                    3 (wait, then ERROR)  ERROR      none
+unmapped offset (0x20 to 0xFC)            2                     ERROR      none
+other size, or unaligned, at any offset   2                     ERROR      none
+========================================  ====================  =========  ===========
 
 A way mask write needs its wait state because the refusal depends on
 ``ahb_hwdata``, which the slave sees only in the data phase, and the response
@@ -131,8 +133,9 @@ and acknowledges. The cycle then starts again, so the core copy follows every
 register change. At the specification's clocks a new value reaches the core
 within 50 ``core_clk`` cycles of the end of the write's data phase (13 in the
 worst of eight phases). The time is a few cycles of each clock, so at other
-clock ratios it follows the slower clock: 53 ``core_clk`` cycles with
-``core_clk`` at 0.4 ns and ``fab_clk`` at 4.0 ns. The core copy resets to 0xFF.
+clock ratios it is at most 20 cycles of the slower clock (53 ``core_clk``
+cycles with ``core_clk`` at 0.4 ns and ``fab_clk`` at 4.0 ns). The core copy
+resets to 0xFF.
 
 Flush
 ~~~~~

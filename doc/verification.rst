@@ -92,8 +92,9 @@ rule instead of a value:
   stops checking them.
 - The crossbar model holds back a requester's write or fence while two fences
   before it are unacknowledged, and for three cycles after the
-  acknowledgement that frees room, because the slice may judge a request in
-  that window either way.
+  acknowledgement that frees room. A request sampled at or after that
+  acknowledgement is judged against the lowered count, so the three cycles
+  are margin only.
 - The alternation at the memory port is checked only over requests that
   both pipes certainly hold. A request has queued its memory requests once its
   credit has come back, so after ``mem_req_ready`` has been low for 300 cycles
