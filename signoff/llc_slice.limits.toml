@@ -6,7 +6,8 @@ kit = "asap7"
 cells = 100000
 
 [limits]
-ir_drop_pct = 3.0
+# the block's share of the 3% per rail; the chip's grid above it takes the other 1.5%
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "M7"
