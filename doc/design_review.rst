@@ -20,7 +20,8 @@ classes of violation left by the routed and globally routed runs r11 to r16,
 and R43 an error of the integration notes found with them. R44 to R46 come from the
 routed runs r16 to r18, R47 and R48 from the repair round on the routed
 base (runs r18r and r19), and R49 to R52 from the second round on the base
-and the round on the revision (runs r20a, r20 and r20e). Each was run as a
+and the round on the revision (runs r20a, r20 and r20e), and R53 from the
+static drop held to the block's share (runs r17 and r21). Each was run as a
 directed case on the design as it stood, and the design was changed only
 where the case failed. Each finding names the testbench run (``test=...``)
 or the flow run that covers it. A change to the architecture gets the same
@@ -744,3 +745,17 @@ review and a new row.
        on 2 pins of a crossbar 0 entry group that the step did not take
        (69.5 ps at SS on placement estimates in the probe); open.
      - run r20
+   * - R53
+     - The specification holds the block to 1.5% of static drop from its
+       M8 pins, half of the 3% per rail, and sign-off had read 1.71% on run
+       r17. In OpenROAD's drop analysis of run r21's tree stage the worst
+       nodes were the rails of the top rows, 17 um from the last M8 strap of
+       each supply, and the row ends beside the north macros, which are fed
+       from one side only.
+     - high
+     - The M8 straps are at 10.8 um, half the M7 pitch; the analysis read
+       1.45% in place of 2.34%, about 1.1% at sign-off when scaled by r17's
+       ratio. M5 at 2.7 um gave as much but slowed detailed routing to half
+       its pace (run r21) and was taken back. Open until a routed run's
+       ``ir`` check measures the new grid.
+     - run r21

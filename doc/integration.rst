@@ -109,21 +109,22 @@ stitched by placement, and the hand-off netlist shows their order.
 Power
 -----
 
-The block's supply pins are its M8 straps (``VDD`` and ``VSS``). Signals
-inside the block use M1 to M7, so the chip can route over the block on M9 and
-between the M8 straps.
+The block's supply pins are its M8 straps (``VDD`` and ``VSS``), 1.6 um wide
+and 1.6 um apart, one pair every 10.8 um across the core. Signals inside the
+block use M1 to M7, so the chip can route over the block on M9 and in the
+6 um between pairs of M8 straps.
 
 The specification allows 3% of static IR drop per rail, from the chip's supply
-to each cell. The block's grid is designed for 1.5% from its M8 pins, taking
-4 mW per data macro and 2 mW per tag or valid macro, and the chip's grid must
-deliver the supply to the M8 pins within the other 1.5%. The macros alone
-draw 76 mW, about 1.3 W/mm2 over the block. On the routed base (signoff's
-``ir`` check on run r17's database, which run r18 rebuilt unchanged) the
-worst static drop from the M8 pins was 1.71% of the supply at 184.9 mW (TT,
-from the workload run's activity), over the block's planned share of 1.5%,
-so the chip's grid must deliver the supply to the M8 pins within 1.29%. These
-are estimates, because the macros' power is the specification's figure and
-their models are typical only.
+to each cell, and holds the block to 1.5% of it from its M8 pins, taking 4 mW
+per data macro and 2 mW per tag or valid macro. The chip's grid must deliver
+the supply to the M8 pins within the other 1.5%. The macros alone draw 76 mW,
+about 1.3 W/mm2 over the block. The last figure measured at sign-off, 1.71%
+of the supply at 184.9 mW (TT, run r17), was taken on the former grid with M8
+straps every 21.6 um, and is over the block's share. The grid with M8 straps
+every 10.8 um is estimated at about 1.1% (OpenROAD's drop analysis of run
+r21's tree stage, scaled to sign-off), and its routed figure is not yet
+measured. These are estimates, because the macros' power is the
+specification's figure and their models are typical only.
 
 Hand-off views
 --------------

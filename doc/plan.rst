@@ -397,7 +397,7 @@ Power grid
 
 The grid has rails on M1 and M2 under the cell rows, straps on M5 and M6 at a
 5.4 um pitch across the core and over the macros, M7 straps at 21.6 um that
-join M6 to the top straps, and top straps on M8 at 21.6 um that are the
+join M6 to the top straps, and top straps on M8 at 10.8 um that are the
 block's supply pins. The macros' supply pins are M4 stripes across their width
 and join the M5 straps that cross them. Signals route on M7 and below.
 
@@ -405,9 +405,20 @@ The specification's limit for static IR drop is 3% of the supply per rail,
 taking 4 mW per data macro and 2 mW per tag or valid macro. The macros draw
 16 x 4 + 6 x 2 = 76 mW, which is 76 / 0.0597 = 1.3 W/mm2 over the core
 before any standard cell is counted. The chip's grid above the block adds its
-own drop to the block's, so the block's grid is designed for 1.5% from its
-pins, which is 10.5 mV at 0.70 V, and the other 1.5% is left to the chip. The
+own drop to the block's, so the specification holds the block to 1.5% from
+its pins, which is 10.5 mV at 0.70 V, and leaves the other 1.5% to the chip. The
 standard cells' power is taken from the workload run's activity.
+
+The rails are 18 nm wide, the width of the cells' own rails, and carry most
+of the drop between the via stacks that join them to M5. Where the M8 straps
+are far, M7 adds its share. With M8 at the M7 pitch of 21.6 um the top rows
+lay 17 um from the last strap of each supply, and the worst drop was 1.71%
+of the supply (run r17). M8 at 10.8 um brings every row within 6.5 um of a
+strap of each supply, and in OpenROAD's drop analysis of run r21's tree stage
+it took the worst drop from 2.34% to 1.45%, which scales to about 1.1% at
+sign-off. M8 carries no signal, so the straps cost no routing track. M5 at
+2.7 um helped about as much but doubled the via stacks on M2 to M4, and
+detailed routing slowed to half its pace (run r21).
 
 Clock plan
 ----------

@@ -440,6 +440,16 @@ routing overflow (GPL-0041) at the end of global placement. The record of each r
      - 47,739 after round 0; 0 after round 7
      - 849 added, 29 resized, 2 removed
      - not measured
+   * - `r21 <r21_grid_probe.rst>`_
+     - bef6bcf (M5 straps at 2.7 um), EPOCHS 1
+     - synthesis to detailed routing from an empty build folder; drop analysis of candidate grids on its placement and tree; stopped in round 1 of detailed routing
+     - -23.7 after the tree; -173.2 at global routing (one memory queue slot)
+     - -0.372 after the tree; -0.540 at global routing
+     - -15.6 after the tree; -30.6 at global routing (FF)
+     - 11 gcells over by one after the repairs at global routing
+     - 57,360 after round 0 (53 min); stopped in round 1
+     - not measured
+     - not measured
    * - `r16e <r16e_revision_eco.rst>`_
      - 6e6ed59 (ECO scripts), base r16
      - revision ECO on r16's routed base: edge, placement, repair, global and detailed routing (12 threads), fill, GDS and comparison
