@@ -749,7 +749,7 @@ review and a new row.
      - The specification holds the block to 1.5% of static drop from its
        M8 pins, half of the 3% per rail, and sign-off had read 1.71% on run
        r17. In OpenROAD's drop analysis of run r21's tree stage the worst
-       nodes were the rails of the top rows, 17 um from the last M8 strap of
+       nodes were the rails of the top rows, up to 18 um from the last M8 strap of
        each supply, and the row ends beside the north macros, which are fed
        from one side only.
      - high

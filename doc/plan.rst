@@ -412,8 +412,8 @@ standard cells' power is taken from the workload run's activity.
 The rails are 18 nm wide, the width of the cells' own rails, and carry most
 of the drop between the via stacks that join them to M5. Where the M8 straps
 are far, M7 adds its share. With M8 at the M7 pitch of 21.6 um the top rows
-lay 17 um from the last strap of each supply, and the worst drop was 1.71%
-of the supply (run r17). M8 at 10.8 um brings every row within 6.5 um of a
+lay up to 18 um from the last strap of each supply, and the worst drop was 1.71%
+of the supply (run r17). M8 at 10.8 um brings every row within 7.3 um of a
 strap of each supply, and in OpenROAD's drop analysis of run r21's tree stage
 it took the worst drop from 2.34% to 1.45%, which scales to about 1.1% at
 sign-off. M8 carries no signal, so the straps cost no routing track. M5 at

@@ -14,7 +14,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offset 2.7
 # M8 at half the M7 pitch holds the static drop to the block's share: every row then lies
-# within 6.5 um of a strap of each supply (17.3 um at 21.6 um). Signals stay below M8, so
+# within 7.3 um of a strap of each supply (18.1 um at 21.6 um). Signals stay below M8, so
 # the extra straps cost no routing track.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
 

@@ -14,7 +14,7 @@ routing had slowed to twice r18's pace.
 Where the drop lies
 -------------------
 
-Before the run went on, OpenROAD's own drop analysis (``analyze_power_grid``
+While the run went on, OpenROAD's own drop analysis (``analyze_power_grid``
 with sources over the M8 straps) was run on this run's detailed placement and
 on its clock tree stage, once for each candidate grid: the grid was ripped up
 and built again from a copy of ``flow/pdn.tcl``, the data and tag macros drew
@@ -27,24 +27,28 @@ sign-off had read 1.71% at a higher power.
 grid (worst drop, VDD / VSS, % of 0.70 V)    placement       clock tree
 ===========================================  ==============  ==============
 M5 and M6 at 5.4 um (r17 to r20)             2.23 / 1.80     1.85 / 2.34
-M5 at 2.7 um (kept)                          1.49 / 1.35     1.18 / 1.57
+M5 at 2.7 um (run r21)                       1.49 / 1.35     1.18 / 1.57
 M5 and M6 at 2.7 um                          1.34 / 1.16     not run
 M7 and M8 at 10.8 um                         1.98 / 1.42     not run
 M5 at 2.7 um, M8 centred on the core         not run         1.01 / 1.19
 M5 at 2.7 um, M8 at 10.8 um                  not run         0.77 / 0.87
+M8 centred on the core                       not run         1.83 / 1.68
+M8 at 10.8 um (commit 8e0f9e5)               not run         1.45 / 1.33
 ===========================================  ==============  ==============
 
 On every grid the worst nodes are cell rails: after the tree, the top rows of
-the north band, where the last M8 strap lies 17 um below the core's edge, and
+the north band, where the last M8 strap lies up to 18 um below the core's edge, and
 at placement the crossbar entry clock gates, which then drive their registers
 without a tree. Away from them the drop is spread evenly over the rows at 4
 to 6 mV, most of it on the 18 nm rails between via stacks. Halving the M5
 pitch halves the length of rail between stacks and took about a third off the
 drop everywhere; M6 at 2.7 um added little for a quarter of M6's tracks, and
-M7 and M8 at 10.8 um little for twice the M7 straps. M5 at 2.7 um was kept.
-Moving the M8 straps to the centre of the core would take off another
-quarter without costing signal tracks, but it moves the block's supply pins,
-so it is left for a later step if sign-off needs it.
+M7 and M8 at 10.8 um little for twice the M7 straps, at placement. M5 at
+2.7 um went into the run. The last two rows were measured once
+detailed routing had shown the cost of the M5 straps: with M5 at 5.4 um,
+M8 centred on the core cured the top rows but left the row ends beside the
+valid macro of pipe 0 (x = 89 um, y = 156 um) at 1.83%, while M8 at 10.8 um
+took both.
 
 Routing
 -------
