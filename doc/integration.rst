@@ -110,9 +110,10 @@ Power
 -----
 
 The block's supply pins are its M8 straps (``VDD`` and ``VSS``), 1.6 um wide
-and 1.6 um apart, one pair every 10.8 um across the core. Signals inside the
-block use M1 to M7, so the chip can route over the block on M9 and in the
-6 um between pairs of M8 straps.
+and 1.6 um apart, one pair every 10.8 um across the core. The views of run
+r20 in ``views/`` are of the former grid, with a pair every 21.6 um. Signals
+inside the block use M1 to M7, so the chip can route over the block on M9
+and in the 6 um between pairs of M8 straps.
 
 The specification allows 3% of static IR drop per rail, from the chip's supply
 to each cell, and holds the block to 1.5% of it from its M8 pins, taking 4 mW
