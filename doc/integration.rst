@@ -122,8 +122,8 @@ the supply to the M8 pins within the other 1.5%. The macros alone draw 76 mW,
 about 1.3 W/mm2 over the block. The last figure measured at sign-off, 1.71%
 of the supply at 184.9 mW (TT, run r17), was taken on the former grid with M8
 straps every 21.6 um, and is over the block's share. The grid with M8 straps
-every 10.8 um is estimated at about 1.1% (OpenROAD's drop analysis of run
-r21's tree stage, scaled to sign-off), and its routed figure is not yet
+every 10.8 um is estimated at about 0.9% to 1.1% (OpenROAD's drop analysis
+of the tree stages of runs r21 and r22, scaled to sign-off), and its routed figure is not yet
 measured. These are estimates, because the macros' power is the
 specification's figure and their models are typical only.
 

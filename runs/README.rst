@@ -450,6 +450,16 @@ routing overflow (GPL-0041) at the end of global placement. The record of each r
      - 57,360 after round 0 (53 min); stopped in round 1
      - not measured
      - not measured
+   * - `r22 <r21_grid_probe.rst>`_
+     - 8e0f9e5 (M8 straps at 10.8 um), EPOCHS 1
+     - synthesis to global routing from an empty build folder; drop analysis of its tree stage; stopped in global routing at the session's end
+     - -66.7 after the tree
+     - -1.859 after the tree
+     - -20.6 after the tree
+     - not reached
+     - not run
+     - not measured
+     - not measured
    * - `r16e <r16e_revision_eco.rst>`_
      - 6e6ed59 (ECO scripts), base r16
      - revision ECO on r16's routed base: edge, placement, repair, global and detailed routing (12 threads), fill, GDS and comparison

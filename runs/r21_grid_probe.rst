@@ -86,6 +86,15 @@ former grid, that is about 1.1% at sign-off. This is an estimate, not a
 sign-off figure: the routed drop of the new grid is measured by the next
 routed run.
 
+Run r22 then rebuilt the base with that grid from synthesis (``make gds`` at
+commit 8e0f9e5; a change of ``flow/pdn.tcl``'s comments at 00:51 made the
+flow redo the grid and placement once more). On r22's own tree stage the
+same analysis read 1.12% / 1.22% at 151 mW, about 0.9% at sign-off by the
+same scaling. After the tree, setup was -66.74 ps and hold -20.61 ps at the
+stage's corners (TNS -1.86 ns; r18: -53.02 ps, -24.16 ps, -0.80 ns). r22 was
+in global routing when the session ended, so its detailed routing and
+sign-off are not run.
+
 Not run: detailed routing to the end, the stage after routing, sign-off.
 The analysis script is ``runs/r21_ir_probe.tcl``, run through the flow's
 ``run`` target with the database, the grid script and the activity in the
