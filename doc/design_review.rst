@@ -754,8 +754,9 @@ review and a new row.
        from one side only.
      - high
      - The M8 straps are at 10.8 um, half the M7 pitch; the analysis read
-       1.45% in place of 2.34% on run r21's tree, and 1.22% on run r22's,
-       about 0.9% to 1.1% at sign-off when scaled by r17's ratio. M5 at 2.7 um gave as much but slowed detailed routing to half
-       its pace (run r21) and was taken back. Open until a routed run's
-       ``ir`` check measures the new grid.
-     - run r21
+       1.45% in place of 2.34% on run r21's tree, and 1.22% on run r22's.
+       M5 at 2.7 um gave as much but slowed detailed routing to half
+       its pace (run r21) and was taken back. Sign-off's ``ir`` check reads
+       1.25% on VDD and 1.18% on VSS on the routed base of run r23; the
+       revision is not yet built on it.
+     - run r23

@@ -415,8 +415,9 @@ are far, M7 adds its share. With M8 at the M7 pitch of 21.6 um the top rows
 lay up to 18 um from the last strap of each supply, and the worst drop was 1.71%
 of the supply (run r17). M8 at 10.8 um brings every row within 7.3 um of a
 strap of each supply, and in OpenROAD's drop analysis of run r21's tree stage
-it took the worst drop from 2.34% to 1.45% (1.22% on run r22's own tree),
-which scales to about 0.9% to 1.1% at sign-off. M8 carries no signal, so the straps cost no routing track. M5 at
+it took the worst drop from 2.34% to 1.45% (1.22% on run r22's own tree).
+Sign-off reads 1.25% on VDD and 1.18% on VSS at TT on the routed base of run
+r23, within the block's 1.5%. M8 carries no signal, so the straps cost no routing track. M5 at
 2.7 um helped about as much but doubled the via stacks on M2 to M4, and
 detailed routing slowed to half its pace (run r21).
 

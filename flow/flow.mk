@@ -162,12 +162,13 @@ global-route: cts
 # (flow/routed_repair.tcl) runs between detailed routing and the stage after routing: the
 # detailed route is kept as 5_2_drt.odb and the round writes 5_2_route.odb in its place. On
 # r18's route it took setup after the swaps from -72.4 to -38.7 ps, hold from -26.7 to -17.8 ps
-# and slew and capacitance misses from 483 to 61 (run r19). With ROUTED_ROUNDS=2, the default
-# from run r20 on, a second round follows on the first one's swapped result; on r19 it took
-# setup after the swaps to -9.4 ps, hold to -9.2 ps and the misses to 9 (run r20). Each round
-# routes afresh from the guides, a detailed route of the whole design (about 1 h 40 min), so it
-# runs at the routing stages' thread count.
-ROUTED_ROUNDS ?= 2
+# and slew and capacitance misses from 483 to 61 (run r19). With ROUTED_ROUNDS=2 a second round
+# follows on the first one's swapped result; on r19 it took setup after the swaps to -9.4 ps,
+# hold to -9.2 ps and the misses to 9 (run r20). Each round routes afresh from the guides, a
+# detailed route of the whole design (about 1 h 40 min), so it runs at the routing stages'
+# thread count. The default, 0, leaves the rounds out, as in the recorded base (run r23), so
+# that a build from an empty folder and sign-off after it end within a working session.
+ROUTED_ROUNDS ?= 0
 ROUND_THREADS ?= $(FLOW_ROUTE_THREADS)
 
 detailed-route: global-route

@@ -460,6 +460,16 @@ routing overflow (GPL-0041) at the end of global placement. The record of each r
      - not run
      - not measured
      - not measured
+   * - `r23 <r23_routed_base.rst>`_
+     - f8867fe (M8 straps at 10.8 um; flow as r22), EPOCHS 1
+     - global routing to GDS on r22's tree stage (12 threads), no repair round; views, sign-off record
+     - -34.0 at global routing; -81.8 routed; -48.3 after the swaps and at sign-off
+     - -0.245 at global routing; -1.981 routed; -0.985 after the swaps; -1.539 at sign-off
+     - -6.7 at global routing; -40.4 routed; -37.0 after the swaps and at sign-off (FF)
+     - 16 in global routing, before its repairs
+     - 43,931 after round 0; 0 after round 8 (3 h 1 min)
+     - 99,267 placed
+     - 57.9% routed
    * - `r16e <r16e_revision_eco.rst>`_
      - 6e6ed59 (ECO scripts), base r16
      - revision ECO on r16's routed base: edge, placement, repair, global and detailed routing (12 threads), fill, GDS and comparison

@@ -2,19 +2,19 @@ name,figure,value
 llc_slice,bench_read_bytes_per_cycle,32
 llc_slice,bench_read_hit_cycles,7
 llc_slice,bench_writes_per_cycle,0.5
-llc_slice,cell_area_um2,15982.1
+llc_slice,cell_area_um2,15562.2
 llc_slice,core_area_um2,61856.5
 llc_slice,die_area_um2,63007.6
 llc_slice,excepted_endpoints,440
 llc_slice,exceptions,10
-llc_slice,hold_slack_ns,-0.015578
+llc_slice,hold_slack_ns,-0.037039
 llc_slice,max_delays_ns,1
 llc_slice,period_ns,1
-llc_slice,power_mw,185.134
-llc_slice,setup_slack_ns,-0.014881
+llc_slice,power_mw,183.934
+llc_slice,setup_slack_ns,-0.048332
 llc_slice,synth_cells,79795
 llc_slice,timed_endpoints,94056
-llc_slice,wire_length_um,1.41764e+06
+llc_slice,wire_length_um,1.38848e+06
 llc_slice_rev,bench_read_bytes_per_cycle,32
 llc_slice_rev,bench_read_hit_cycles,7
 llc_slice_rev,bench_writes_per_cycle,0.5

@@ -108,3 +108,7 @@ reason = "way-mask bundle, loaded in the fabric only while no request is out and
 scheme = "qualified"
 from = ["u_cross.bundle_bits_q", "u_cross.fab_err_code", "u_cross.fab_err_id", "u_cross.fab_err_addr"]
 reason = "error bundle, held in the core from the request until the acknowledge returns, and taken by the fabric only while the synchronized request is high (err_take)"
+
+# static IR drop, recorded with the run's main figures (its limit is the ir check's)
+[[goal]]
+figure = "ir_drop_pct"
