@@ -108,6 +108,13 @@ from its report):
 - ``electrical``: ``slew/*/*`` over 0.32 ns on 532 pins at SS, 51 at TT and
   76 at FF; no capacitance or fanout item fails.
 
+With the row removed, ``signoff run signoff/llc_slice.toml --only
+placement,bench,ir,goals --record`` judged ``ir`` again: PASS, 1.249% on VDD
+and 1.175% on VSS. That run also recorded the drop in ``runs/signoff.csv``
+(``block_ir_drop_pct``, a goal without bounds in ``signoff/llc_slice.toml``
+that takes the ``ir`` check's figure, which the command does not record by
+itself).
+
 ``signoff/pending`` now keys the base's rows to these items. The keys were
 written after this run and have not yet been judged by a sign-off run: the
 timing checks take most of the run's hour.

@@ -2,6 +2,7 @@ name,figure,value
 llc_slice,bench_read_bytes_per_cycle,32
 llc_slice,bench_read_hit_cycles,7
 llc_slice,bench_writes_per_cycle,0.5
+llc_slice,block_ir_drop_pct,1.24857
 llc_slice,cell_area_um2,15562.2
 llc_slice,core_area_um2,61856.5
 llc_slice,die_area_um2,63007.6

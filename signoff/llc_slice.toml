@@ -109,6 +109,8 @@ scheme = "qualified"
 from = ["u_cross.bundle_bits_q", "u_cross.fab_err_code", "u_cross.fab_err_id", "u_cross.fab_err_addr"]
 reason = "error bundle, held in the core from the request until the acknowledge returns, and taken by the fabric only while the synchronized request is high (err_take)"
 
-# static IR drop, recorded with the run's main figures (its limit is the ir check's)
+# static IR drop of the worse supply, computed from the ir check's figure so that it is
+# recorded with the run's main figures (its limit is the ir check's)
 [[goal]]
-figure = "ir_drop_pct"
+figure = "block_ir_drop_pct"
+value = "ir_drop_pct"
