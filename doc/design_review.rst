@@ -666,7 +666,7 @@ review and a new row.
        (``flow/routed_repair.tcl``) first removes every run of three or more
        fanout-one buffers whose links are all under 5 um, but for its last
        buffer (``flow/buffer_chains.tcl``); on r18 this one run matched. The
-       round is part of the base's build (``ROUTED_ROUNDS=1``). Setup after
+       base's build runs two rounds (``ROUTED_ROUNDS=2``). Setup after
        the swaps went from -72.4 to -38.7 ps (run r19). The repair that
        builds such chains still runs at the tree stage; removing them there
        changes the tree stage's database and waits for the next rebuild.

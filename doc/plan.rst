@@ -570,9 +570,9 @@ process of its own (``flow/extract.tcl``), because OpenRCX writes the wires
 that it extracts again without the detailed router's patches, and the stage's
 database would then lose them (design review R45).
 
-A repair round on the routed database that adds cells follows detailed
-routing (``flow/routed_repair.tcl``; ``ROUTED_ROUNDS=1`` from run r19 on, and
-2 for a second round on the first one's swapped result). It extracts the
+Two repair rounds on the routed database that add cells follow detailed
+routing (``flow/routed_repair.tcl``; ``ROUTED_ROUNDS``, 2 by default), the
+second on the first one's swapped result. A round extracts the
 routed design in a process of its own, removes runs of three or more
 fanout-one buffers that stand within 5 um of each other but for their last
 buffer (``flow/buffer_chains.tcl``, design review R47), gives a driver whose

@@ -158,17 +158,14 @@ cts: detailed-place
 global-route: cts
 	$(ORFS_ROUTE) NUM_CORES=$(FLOW_ROUTE_THREADS) $(FLOW_RESULTS)/5_1_grt.odb
 
-# With ROUTED_ROUNDS=1 a repair round on the routed design's own extraction
-# (flow/routed_repair.tcl) runs between detailed routing and the stage after routing: the
-# detailed route is kept as 5_2_drt.odb and the round writes 5_2_route.odb in its place. On
-# r18's route it took setup after the swaps from -72.4 to -38.7 ps, hold from -26.7 to -17.8 ps
-# and slew and capacitance misses from 483 to 61 (run r19). With ROUTED_ROUNDS=2 a second round
-# follows on the first one's swapped result; on r19 it took setup after the swaps to -9.4 ps,
-# hold to -9.2 ps and the misses to 9 (run r20). Each round routes afresh from the guides, a
-# detailed route of the whole design (about 1 h 40 min), so it runs at the routing stages'
-# thread count. The default, 0, leaves the rounds out, as in the recorded base (run r23), so
-# that a build from an empty folder and sign-off after it end within a working session.
-ROUTED_ROUNDS ?= 0
+# Repair rounds on the routed design's own extraction (flow/routed_repair.tcl) run between
+# detailed routing and the stage after routing, two by default. The detailed route is kept as
+# 5_2_drt.odb, and the first round writes 5_2_route.odb in its place. The second round starts
+# from the first one's result after the stage after routing has swapped threshold voltages, and
+# writes 5_2_route.odb again, so that the stage after routing runs once more on it. Each round
+# routes the whole design afresh from the guides, so it runs at the routing stages' thread
+# count. ROUTED_ROUNDS=1 leaves out the second round and ROUTED_ROUNDS=0 both.
+ROUTED_ROUNDS ?= 2
 ROUND_THREADS ?= $(FLOW_ROUTE_THREADS)
 
 detailed-route: global-route
@@ -187,9 +184,6 @@ $(FLOW_RESULTS)/5_2_round.done:
 	  RUN_LOG_NAME_STEM=5_2_round run
 	touch $@
 
-# The second round (ROUTED_ROUNDS=2) starts from the first round's result after the stage after
-# routing has swapped threshold voltages (5_2_post_route.odb, flow/post_route.tcl), and writes
-# 5_2_route.odb again, so that the stage after routing runs once more on it.
 $(FLOW_RESULTS)/5_2_round2.done: $(FLOW_RESULTS)/5_2_round.done
 	cp $(FLOW_RESULTS)/5_2_post_route.odb $(FLOW_RESULTS)/5_2_round1.odb
 	flock /var/cache/drt.lock $(ORFS_ROUTE) NUM_CORES=$(ROUND_THREADS) ROUND_ODB=5_2_round1.odb ROUND_SDC=5_1_grt.sdc \

@@ -22,6 +22,12 @@ figure = "cells_moved_share"
 value = "cells_moved / placed_cells"
 max = 0.2
 
+# static IR drop of the worse supply, computed from the ir check's figure so that it is
+# recorded with the run's main figures (its limit is the ir check's)
+[[goal]]
+figure = "block_ir_drop_pct"
+value = "ir_drop_pct"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
