@@ -470,6 +470,16 @@ routing overflow (GPL-0041) at the end of global placement. The record of each r
      - 43,931 after round 0; 0 after round 8 (3 h 1 min)
      - 99,267 placed
      - 57.9% routed
+   * - `r24a <r24a_first_round.rst>`_
+     - a3742f0 (flow as r23; ROUTED_ROUNDS=2, the second round held back)
+     - the first repair round on r23's detailed route (12 threads), stage after routing, GDS; views, sign-off record
+     - 4.9 after the round's repair (estimates); -100.1 routed; -3.8 after the swaps
+     - -0.480 routed; -0.012 after the swaps
+     - -37.3 after the round's repair (estimates); -7.9 routed and after the swaps (FF)
+     - not read
+     - 45,562 after round 0; 0 after round 8 (2 h 49 min)
+     - 100,801 placed; 1,540 added, 67 resized, 6 removed by the round
+     - 58.3% routed
    * - `r16e <r16e_revision_eco.rst>`_
      - 6e6ed59 (ECO scripts), base r16
      - revision ECO on r16's routed base: edge, placement, repair, global and detailed routing (12 threads), fill, GDS and comparison
