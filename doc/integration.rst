@@ -78,19 +78,19 @@ signal          what the chip must provide
 ==============  =========================================================================
 
 The clock tree's insertion delay, from the clock pin to the sinks, is given
-by the committed timing models of the base's routed design, run r24a (their
+by the committed timing models of the base's routed design, run r24 (their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, rising edge):
 
 ==============  ==================  ==================
 clock           SS                  FF
 ==============  ==================  ==================
-``core_clk``    554.8 to 779.0 ps   344.9 to 530.3 ps
-``fab_clk``     217.4 to 229.2 ps   142.2 to 150.4 ps
+``core_clk``    556.0 to 780.5 ps   344.4 to 531.4 ps
+``fab_clk``     217.1 to 228.9 ps   141.9 to 150.0 ps
 ==============  ==================  ==================
 
-On r24a's routed database at SS (extracted parasitics, ``make
-check-targets``) the core registers' clock arrives between 630.2 and 846.9 ps,
-678.4 ps on average, and the macros' between 655.4 and 699.3 ps; the late end
+On r24's routed database at SS (extracted parasitics, ``make
+check-targets``) the core registers' clock arrives between 631.2 and 848.6 ps,
+678.5 ps on average, and the macros' between 655.9 and 699.7 ps; the late end
 comes from gated groups. The macros' clock pins hang on the register
 tree, so the chip sees one insertion delay for each clock. The revision's
 models give its own figures (see Revision below).
@@ -111,7 +111,7 @@ Power
 -----
 
 The block's supply pins are its M8 straps (``VDD`` and ``VSS``), 1.6 um wide
-and 1.6 um apart, one pair every 10.8 um across the core (base, run r24a).
+and 1.6 um apart, one pair every 10.8 um across the core (base, run r24).
 The revision's views in ``views/llc_slice_rev`` are still those of run r20e,
 on the former grid with a pair every 21.6 um. Signals
 inside the block use M1 to M7, so the chip can route over the block on M9
@@ -121,8 +121,8 @@ The specification allows 3% of static IR drop per rail, from the chip's supply
 to each cell, and holds the block to 1.5% of it from its M8 pins, taking 4 mW
 per data macro and 2 mW per tag or valid macro. The chip's grid must deliver
 the supply to the M8 pins within the other 1.5%. The macros alone draw 76 mW,
-about 1.3 W/mm2 over the block. Sign-off reads 1.26% of the supply on VDD
-and 1.20% on VSS at TT on the routed base of run r24a, within the block's
+about 1.3 W/mm2 over the block. Sign-off reads 1.25% of the supply on VDD
+and 1.20% on VSS at TT on the routed base of run r24, within the block's
 share. The revision of run r20e, on the former grid, has no figure against
 it. These are estimates, because the macros' power is the
 specification's figure and their models are typical only.
@@ -181,7 +181,7 @@ the ports with the largest setup, hold and clock-to-output. Setup and hold and
 the clock-to-output with no outside load may differ by 0.5 ps, the Liberty
 file's rounding, and the clock-to-output at 10 fF by 16 ps.
 
-The largest differences on the routed database of run r24a, whose views are
+The largest differences on the routed database of run r24, whose views are
 committed, each over the arcs of the sample, were these (the model less the
 block; ``make base-views check-views``). Run r11v's models, on older RTL,
 read -8.53 and -12.25 ps at 10 fF.
@@ -190,7 +190,7 @@ read -8.53 and -12.25 ps at 10 fF.
 corner  setup and hold       clock-to-output,     clock-to-output, 10 fF
                              no load
 ======  ===================  ===================  =======================
-SS      0.00 ps (72 arcs)    0.00 ps (40 arcs)    -4.09 ps (40 arcs)
+SS      0.00 ps (72 arcs)    0.00 ps (40 arcs)    -4.11 ps (40 arcs)
 FF      0.00 ps (72 arcs)    0.00 ps (40 arcs)    -4.64 ps (40 arcs)
 ======  ===================  ===================  =======================
 

@@ -480,6 +480,26 @@ routing overflow (GPL-0041) at the end of global placement. The record of each r
      - 45,562 after round 0; 0 after round 8 (2 h 49 min)
      - 100,801 placed; 1,540 added, 67 resized, 6 removed by the round
      - 58.3% routed
+   * - `r24 <r24_second_round.rst>`_
+     - 1223d34 (flow as r23; ROUTED_ROUNDS=2)
+     - the second repair round on r24a's result (12 threads), stage after routing, GDS; views, sign-off record
+     - -7.9 after the round's repair (estimates); -9.6 routed; -1.7 after the swaps; -12.1 at sign-off
+     - -0.048 routed; -0.003 after the swaps; -0.290 at sign-off
+     - -3.8 after the round's repair (estimates); -8.1 routed; -7.2 after the swaps; -9.6 at sign-off (FF)
+     - not read
+     - 46,036 after round 0; 0 after round 6 (3 h 5 min)
+     - 101,151 placed; 350 added, 16 resized by the round
+     - 58.4% routed
+   * - `r24e <r24e_revision_eco.rst>`_
+     - 92b3fc0 (ECO scripts), base r24
+     - revision ECO on r24's routed base: edge, placement, repair, global routing (4 threads); drop analysis of the placed revision
+     - -265.8 after legalization; -6.8 after the repair (estimates)
+     - -2.86 after legalization; -0.023 after the repair
+     - -21.3 after legalization; -9.7 after the repair
+     - 0 in the global route of 3,603 changed nets
+     - not run
+     - 420 added, 399 resized, 2,319 moved
+     - not measured
    * - `r16e <r16e_revision_eco.rst>`_
      - 6e6ed59 (ECO scripts), base r16
      - revision ECO on r16's routed base: edge, placement, repair, global and detailed routing (12 threads), fill, GDS and comparison
