@@ -186,7 +186,10 @@ run                                what it covers
                                    same requesters and memory tags), requests that wait for the first credit, a
                                    fill with no latency, six resets that each catch twelve requesters with
                                    writes counted but not merged (then a fence of each), registers kept, R8 (a
-                                   core reset during a flush, then a new flush compared with memory)
+                                   core reset during a flush, then a new flush compared with memory), and six
+                                   core resets during writes, each one cycle later against its writes, each
+                                   followed by eight read misses per pipe, two more than its share of the
+                                   memory queue holds, while memory takes no request (reset in writes)
 ``test=fab_reset``                 a fabric reset alone in traffic, an AHB read in the first cycle after the
                                    release, registers back to reset values, way masks converging to 0xFF, R8 (a
                                    fabric reset during a flush, then a new flush compared with memory), a
@@ -525,7 +528,8 @@ skid register per pipe and a hold register through registered selects,
 response pin registers one stage after P5), from the project root, through
 ``signoff run --only lock,design,bench``, ``--only coverage`` and
 ``--only mutants`` with a configuration that names the ``tb/models/`` macro
-models. Every run passes, and the twelve take 2.0 s together.
+models. Every run passes, and the twelve take 1.4 s together
+(``rtl_simulation_s``).
 
 =================================  ======  ==============
 run                                result  simulated time
@@ -536,7 +540,7 @@ run                                result  simulated time
 ``test=errors``                    pass    2 us
 ``test=waymask``                   pass    4 us
 ``test=flush``                     pass    8 us
-``test=core_reset``                pass    3 us
+``test=core_reset``                pass    4 us
 ``test=fab_reset``                 pass    9 us
 ``test=backpressure``              pass    3 us
 ``test=random +seed=1``            pass    3 us
@@ -603,10 +607,11 @@ A copy of the RTL in which the register keeps its initial 0 fails seven runs
 The checks were also seen to fail on copies of the RTL with one fault planted
 by hand. The faults of the first table were planted in the bench before the
 move to eight entries and were not planted again. The second table holds the
-faults planted for the cases of the eight-entry buffer and the set hash, with
-the runs that failed among the twelve. Where a fault stops a run in an earlier
-phase, the case's own phases were also run alone, from a case file that held
-only them, and the phase that failed is given.
+faults planted for the cases of the eight-entry buffer, the set hash and the
+cases added after them, with the runs that failed among the twelve. Where a
+fault stops a run in an earlier phase, the case's own phases were also run
+alone, from a case file that held only them, and the phase that failed is
+given.
 
 ==================================================  ==========================================================
 planted fault                                       runs that failed
@@ -636,6 +641,10 @@ a read hit gives back its miss-table entry at P3    all but the two workload run
 instead of at P5                                    at P5 partial misses (a fill tag reused)
 a miss with no way left takes a way anyway          hazards, waymask, core_reset. Alone, the no-victim case
                                                     fails at no victim one way, in the partly valid line
+a pipe's memory-queue reservations given back       core_reset (reset in writes: a fill tag reused while
+on the last edge before a core reset kept over      its fill is owed). The other eleven runs pass, and
+the reset (the reset of ``late_job`` in             so does core_reset without that phase
+``cache_pipe`` left out)
 ways of older reads in P3 to P5 not kept out of     waymask (no victim sweep) and random
 the victim choice
 the second pending eviction step of pipe 1 never    basic, hazards (two eviction steps), waymask, flush,
@@ -648,5 +657,10 @@ response one cycle late is now a failure. A copy of the RTL with one more
 register stage on the response outputs fails both workload runs
 (``read_hit_cycles`` 8).
 
-Gate-level runs were not made, because no netlist exists yet. ``EPOCHS`` of 1
-and 3 and shift mode were not simulated.
+The sign-off's gate-level check (``gatesim``) repeats the twelve runs on the
+synthesized and on the final netlist. On the synthesized netlist every run of
+the present case files passes from three random starts and from all ones
+(``signoff run --only gatesim``). That run's part on the final netlist could
+not run, because its build folder held no routed database, so the present
+``test=core_reset`` has not been run on a final netlist. ``EPOCHS`` of 1 and 3
+and shift mode were not simulated.

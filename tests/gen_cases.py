@@ -25,6 +25,15 @@ EPOCHS = 1
 # request-buffer entries per pipe
 ENTRIES = 8
 
+# entries of each pipe's share of the memory queue
+MEMORY_QUEUE = 6
+
+# core cycles from the command of a core reset to the link's rise, with margin
+LINK_UP = 90
+
+# core resets during writes, each one cycle later against the writes than the last
+RESET_TRIALS = 6
+
 
 def line(pipe, set_index, tag):
     return half_line(pipe, set_index, tag, 0)
@@ -1096,8 +1105,39 @@ def core_reset():
             p.write(half_line(pipe, 40 + k % 24, 0xA500 + k, 0), 0x0F0F0F0F, ident=36)
     p.settle()
     p.flush()
+
+    reset_in_writes(p)
     p.end()
     return p
+
+
+def reset_in_writes(p):
+    """A core reset while writes flow, then more read misses than the memory queue holds.
+
+    A write whose victim is clean gives its memory-queue reservation back in the cycles after it
+    leaves P2, so the reset lands while reservations are on their way back. After it, memory takes
+    no request while each pipe gets more read misses than its share of the memory queue has entries:
+    a request that the slice shows must not change until memory takes it, every read is answered
+    once memory takes requests again, and no fill tag is used twice. Each trial moves the reset
+    one cycle later against its writes.
+    """
+    p.phase("reset in writes")
+    p.mem_cfg(100, 2, 16)
+    for trial in range(RESET_TRIALS):
+        for k in range(24):
+            for pipe in (0, 1):
+                p.write(half_line(pipe, (8 * trial + k) % 64, 0xAB00 + 32 * trial + k, k % 2),
+                        0xFFFF0000 >> (4 * (k % 5)), ident=40 + k % 8)
+        p.delay(12 + trial)
+        p.reset(fabric=False, cycles=2)
+        p.mem_cfg(0, 2, 16)
+        for k in range(MEMORY_QUEUE + 2):
+            for pipe in (0, 1):
+                p.read(half_line(pipe, (8 * trial + 3 * k + 1) % 64, 0xAC00 + 16 * trial + k, k % 2),
+                       ident=48 + k)
+        p.delay(LINK_UP + 60)
+        p.mem_cfg(100, 2, 16)
+        p.wait_idle()
 
 
 def fab_reset():
