@@ -112,7 +112,8 @@ crossbar channel       every read gets one response with the expected ``rsp_err`
 crossbar channel       the crossbar never holds more than eight credits, the first credit comes within
                        four cycles of ``xbar_link_up`` rising, and all eight are home once the slice is
                        quiet
-crossbar channel       no credit or response while ``xbar_link_up`` is 0
+crossbar channel       no credit or response while ``xbar_link_up`` is 0, and no response or credit for a
+                       request that a case sends while it is 0
 fence checker          an acknowledgement comes only for a held fence, in order per requester, after
                        both copies (at least one edge later), and no earlier than edge n+7 for a
                        write of its epoch sampled at edge n. An over-limit write counts into the
@@ -145,7 +146,9 @@ half-line would return old data and fail the read's check. When
 ``mem_link_up`` falls, the model discards every answer it owes. When
 ``xbar_link_up`` falls, the crossbar model clears its credits, discards the
 requests and fence copies it holds, and stops expecting the outstanding reads
-and fences.
+and fences. A case can also mark a request to be sent while ``xbar_link_up``
+is 0, after a core reset. The crossbar model then sends it without a credit and
+expects nothing from it, and the run fails if such a request finds the link up.
 
 Runs
 ----
@@ -189,7 +192,19 @@ run                                what it covers
                                    core reset during a flush, then a new flush compared with memory), and six
                                    core resets during writes, each one cycle later against its writes, each
                                    followed by eight read misses per pipe, two more than its share of the
-                                   memory queue holds, while memory takes no request (reset in writes)
+                                   memory queue holds, while memory takes no request (reset in writes). The
+                                   same sweep then runs over three read streams that give miss-table entries
+                                   back (reads that join a pending fill, reads cancelled behind a locked way,
+                                   fills arriving back to back), each followed by ten read misses per pipe
+                                   with fills held, first while memory takes no request (reset in reads), and
+                                   over three streams that give write-back slots back (write misses on empty
+                                   ways, read hits, write misses on dirty lines), each followed by six lines
+                                   per pipe with both halves dirty, the first two evicted one at a time while
+                                   memory takes requests and the other four while it takes none, then
+                                   compared in memory (reset in evictions). Last come a core reset while one
+                                   fence copy is held, resets swept across a train of fence acknowledgements
+                                   (reset in fences), and reads sent while ``xbar_link_up`` is 0, which the
+                                   slice must ignore (requests in reset)
 ``test=fab_reset``                 a fabric reset alone in traffic, an AHB read in the first cycle after the
                                    release, registers back to reset values, way masks converging to 0xFF, R8 (a
                                    fabric reset during a flush, then a new flush compared with memory), a
@@ -514,6 +529,11 @@ Known limits
   not limit the fill requests of one half-line, so no test can tell.
 - A data pair enabled together with the addressed one only reads rows that no
   output uses.
+- The fence checker ends every fence when ``xbar_link_up`` falls, before it
+  notes what the slice samples in that cycle. A fence copy that the crossbar
+  model sends in the cycle the link falls is therefore reported as unknown,
+  even on a correct slice. No case sends a fence copy in that cycle, so the
+  bench does not check how the slice treats one.
 - After a core reset no fill is owed, so the first fill is presented in the
   cycle after its request is taken (the memory model then runs with no
   latency) rather than while ``mem_fill_ready`` is still 0.
@@ -528,8 +548,12 @@ skid register per pipe and a hold register through registered selects,
 response pin registers one stage after P5), from the project root, through
 ``signoff run --only lock,design,bench``, ``--only coverage`` and
 ``--only mutants`` with a configuration that names the ``tb/models/`` macro
-models. Every run passes, and the twelve take 1.4 s together
-(``rtl_simulation_s``).
+models. Every run passes, and the twelve take 1.9 s together
+(``rtl_simulation_s``). The runs, coverage and mutant figures below were
+taken again with one ``signoff run --only lock,design,bench,mutants,coverage``
+after the phases that follow reset in writes were added to
+``test=core_reset``. Those phases raised the bench time from 1.4 s and left
+the coverage and mutant figures unchanged.
 
 =================================  ======  ==============
 run                                result  simulated time
@@ -540,7 +564,7 @@ run                                result  simulated time
 ``test=errors``                    pass    2 us
 ``test=waymask``                   pass    4 us
 ``test=flush``                     pass    8 us
-``test=core_reset``                pass    4 us
+``test=core_reset``                pass    20 us
 ``test=fab_reset``                 pass    9 us
 ``test=backpressure``              pass    3 us
 ``test=random +seed=1``            pass    3 us
@@ -650,7 +674,57 @@ the victim choice
 the second pending eviction step of pipe 1 never    basic, hazards (two eviction steps), waymask, flush,
 loads its half, which keeps its initial 0           fab_reset, backpressure, random. Without the new
                                                     phase, hazards passes
+reset of ``late_miss`` left out (``cache_pipe``)    core_reset (reset in reads: a fill tag reused while its fill is owed)
+reset of ``late_beats`` left out                    core_reset (reset in evictions: no progress, eviction reads unanswered)
+reset of ``miss_avail`` left out                    all twelve (no progress)
+reset of ``job_avail`` left out                     all twelve (no progress)
+reset of ``beat_avail`` left out                    all twelve (no progress)
+reset of ``back_beats`` left out                    core_reset (reset in evictions: no progress)
+reset of ``back_cancel`` left out                   core_reset (reset in reads: a fill tag reused)
+reset of ``back_join`` left out                     core_reset (reset in reads: a fill tag reused)
+reset of ``back_drop`` left out                     core_reset (reset in reads: a fill tag reused)
+reset of ``entry_state`` left out                   core_reset (R9 after reset: a read returned wrong data)
+reset of ``fill_q_valid`` left out                  core_reset (reset in reads: a response to no outstanding read)
+reset of ``evict_count`` left out                   core_reset (reset in evictions: wrong bytes in memory)
+reset of ``job_count`` left out (``mem_share``)     core_reset (R9 after reset: no progress)
+reset of ``job_done`` left out                      core_reset (reset in reads: a fill tag reused)
+reset of ``beat_done`` left out                     core_reset (reset in evictions: no progress)
+reset of ``slot_has_data`` left out                 core_reset (reset in evictions: wrong bytes in memory)
+reset of ``slot_has_mask`` left out                 none, see below
+reset of ``fill_used`` left out (``mem_port``)      core_reset (reset in reads: FILL_TAG set in ``ERR_STATUS``)
+reset of ``held_kept_q`` left out (``xbar_port``)   core_reset (registers kept: no progress)
+reset of ``held_used_q`` left out                   none, see below
+reset of ``owed_credits`` left out                  all twelve (no credit within four cycles of the link's rise)
+reset of ``accept_kept_q`` left out                 core_reset (requests in reset: more than eight credits)
+reset of ``accept_used_q`` left out                 none, see below
+reset of ``req_credit`` left out                    core_reset (reset in traffic: a credit while the link is down)
+reset of ``retire_late`` left out                   core_reset (reset in evictions: seven credits home after the stream)
+reset of ``pending0`` left out (``fence_tracker``)  core_reset (reset in fences: acknowledged with one copy sent)
+reset of ``pending1`` left out                      core_reset (counters cleared: acknowledged in the cycle of its last copy)
+reset of ``count`` left out, every requester        core_reset (counters cleared: no progress)
+reset of ``ready_q`` left out                       core_reset (reset in fences: an acknowledgement while the link is down)
 ==================================================  ==========================================================
+
+The rows from ``late_miss`` on are lost resets, planted one at a time in every
+register of ``cache_pipe``, ``mem_share``, ``mem_port``, ``xbar_port`` and
+``fence_tracker`` that holds reservations, credits or the free state of a
+buffer, and in the registers that feed them. ``csr_block``, ``csr_crossing``
+and ``llc_slice`` were read and hold no such register. The lost reset of
+``late_job`` was planted again and still fails only ``test=core_reset`` in
+reset in writes. Every fault that is caught only in reset in reads, reset in
+evictions, reset in fences or requests in reset passes all twelve runs with
+the case files from before those phases, and passes ``test=core_reset`` from a
+case file that leaves out its own phase.
+
+Three lost resets change no output, so no case can catch them. The bench
+build of each passes all twelve runs. ``held_used_q`` and ``accept_used_q`` in
+``xbar_port`` are read only in a cycle after a request was taken. From the core
+reset until at least two cycles after ``xbar_link_up`` rises no request can be
+taken, because ``accept_kept_q`` is held at 0 while the link is down, and both
+registers are loaded again on every edge once the link is up. A
+``slot_has_mask`` bit in ``mem_share`` matters only while the data bit of its
+slot is set, and every write of a slot's data comes in the same cycle as the
+write of its mask or later, which sets the mask bit anyway.
 
 With the response pin registers the read-hit latency equals the limit, so a
 response one cycle late is now a failure. A copy of the RTL with one more

@@ -34,6 +34,7 @@ package llc_tb_pkg;
   localparam int F_NOACK = 4;
   localparam int F_NODATA = 5;
   localparam int F_MEASURE = 6;
+  localparam int F_LINKDOWN = 7;
 
   // measurements
   localparam int MEASURE_OFF = 0;

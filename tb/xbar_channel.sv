@@ -245,8 +245,14 @@ module xbar_channel
     req_valid <= 1'b0;
     sent_valid <= 1'b0;
     idle_cycles++;
-    if (link_up && !held && queue.size() > 0) begin
+    if (!held && queue.size() > 0 && (link_up || queue[0].flags[F_LINKDOWN])) begin
       r = queue[0];
+
+      // A request marked for the link-down window goes only while xbar_link_up is 0.
+      if (link_up && r.flags[F_LINKDOWN]) begin
+        fail($sformatf("channel %0d: request of record %0d was meant for a link that is down, but xbar_link_up is 1",
+                       CHAN, r.seq));
+      end
 
       // A fence goes without a credit only on the channel that its record names.
       if (r.op == 2'd2 && r.chan != 1'(CHAN)) r.flags[F_NOCREDIT] = 1'b0;

@@ -16,6 +16,9 @@ CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 GENERATOR = "tests/gen_cases.py"
 WAY_MASK = [REG_WAY_MASK0, REG_WAY_MASK1]
 
+# The crossbar sends a request with this flag only while xbar_link_up is 0.
+F_LINKDOWN = 0x80
+
 # core cycles after a way-mask write before every request uses the new mask
 MASK_SETTLE = 60
 
@@ -27,6 +30,11 @@ ENTRIES = 8
 
 # entries of each pipe's share of the memory queue
 MEMORY_QUEUE = 6
+
+# miss-table entries, reads that can wait on one fill, and write-back slots of each pipe
+MISS_ENTRIES = 8
+MISS_WAITERS = 4
+BEAT_SLOTS = 4
 
 # core cycles from the command of a core reset to the link's rise, with margin
 LINK_UP = 90
@@ -1107,6 +1115,10 @@ def core_reset():
     p.flush()
 
     reset_in_writes(p)
+    reset_in_reads(p)
+    reset_in_evictions(p)
+    reset_in_fences(p)
+    requests_in_reset(p)
     p.end()
     return p
 
@@ -1137,6 +1149,209 @@ def reset_in_writes(p):
                        ident=48 + k)
         p.delay(LINK_UP + 60)
         p.mem_cfg(100, 2, 16)
+        p.wait_idle()
+
+
+def reset_in_reads(p):
+    """A core reset while reads give miss-table reservations back, then more misses than the table holds.
+
+    Each trial sends one of three read streams under a one-way mask. In the first, every read of a
+    new line is followed by a read of the line before it, which joins that line's fill while the
+    fill is pending (fills return 20 to 40 cycles after their requests). In the second, fills are
+    held, and the reads behind the first miss find the only enabled way of their set locked, so P2
+    cancels each of them and drops the request issued behind it, again and again. Joins, cancels
+    and drops give their reservations back in the cycle after P2, so the reset lands while entries
+    are on their way back. In the third, every read misses and its fill returns four cycles after
+    its request, so fills arrive back to back and the reset lands while one is taken. After the
+    reset, fills are held and memory takes no request while each pipe gets two more read misses to
+    distinct half-lines than it has miss-table entries. Memory then takes requests, and later the
+    fills go out. No fill tag may be used twice, every read must be answered, and no error may be
+    recorded. Each trial moves the reset one cycle later against its reads.
+    """
+    p.phase("reset in reads")
+    one_way = [0x01, 0x80]
+    for pipe in (0, 1):
+        set_mask(p, pipe, one_way[pipe])
+    p.ahb_write(REG_ERR_STATUS, 0x3F)
+    for number, stream in enumerate(("join", "locked", "fill")):
+        for trial in range(RESET_TRIALS):
+            base = 0xAD00 + 0x80 * number + 0x10 * trial
+
+            # stream of reads
+            if stream == "fill":
+                p.mem_cfg(100, 4, 4)
+                for k in range(16):
+                    for pipe in (0, 1):
+                        p.read(half_line(pipe, (8 * trial + k) % 64, base + k, k % 2), ident=40)
+            elif stream == "locked":
+                p.mem_cfg(100, 2, 16, hold=True)
+                for pipe in (0, 1):
+                    p.read(half_line(pipe, 8 * trial, base, 0), ident=40)
+                for k in range(6):
+                    for pipe in (0, 1):
+                        p.read(half_line(pipe, 8 * trial, base + 1 + k, k % 2), ident=41 + k)
+            else:
+                p.mem_cfg(100, 20, 40)
+                for k in range(16):
+                    for pipe in (0, 1):
+                        p.read(half_line(pipe, (8 * trial + k) % 64, base + k, 0), ident=40)
+                        if k > 0:
+                            p.read(half_line(pipe, (8 * trial + k - 1) % 64, base + k - 1, 0), ident=41)
+            p.delay(12 + trial)
+            p.reset(fabric=False, cycles=2)
+
+            # more misses than the table holds
+            p.mem_cfg(0, 2, 16, hold=True)
+            for k in range(MISS_ENTRIES + 2):
+                for pipe in (0, 1):
+                    p.read(half_line(pipe, (8 * trial + 3 * k + 32) % 64, base + 0x100 + k, k % 2),
+                           ident=48 + k)
+            p.delay(LINK_UP + 60)
+            p.mem_cfg(100, 2, 16, hold=True)
+            p.delay(60)
+            p.mem_cfg(100, 2, 16)
+            p.wait_idle()
+            p.ahb_read(REG_ERR_STATUS, 0, 0x3F)
+    for pipe in (0, 1):
+        set_mask(p, pipe, 0xFF)
+
+
+def reset_in_evictions(p):
+    """A core reset while write-back slots are given back, then more dirty evictions than the slots hold.
+
+    Each trial sends one of three streams under a one-way mask. Writes that miss on empty ways give
+    both of their write-back slots back in the cycle after P2, read hits give theirs back at P2, and
+    writes that miss on dirty lines free slots as their write-backs leave, so the reset lands while
+    slots are on their way back. After it, each pipe writes both halves of six lines, and read
+    misses evict them. The first two go one at a time while memory takes requests, so a slot that
+    claims its data too early sends it before the eviction step has read it. The other four go
+    while memory takes no request, which needs twice the pipe's write-back slots. Once memory
+    takes requests again, every half must reach memory exactly once with its own bytes. Each trial
+    moves the reset one cycle later against its stream.
+    """
+    p.phase("reset in evictions")
+    one_way = [0x01, 0x80]
+    for pipe in (0, 1):
+        set_mask(p, pipe, one_way[pipe])
+    for number, stream in enumerate(("empty", "hit", "dirty")):
+        for trial in range(RESET_TRIALS):
+            p.mem_cfg(100, 2, 16)
+            base = 0xAF00 + 0x100 * number + 0x20 * trial
+
+            # dirty lines to hit or evict
+            if stream != "empty":
+                for k in range(8):
+                    for pipe in (0, 1):
+                        warm = line(pipe, 32 + k, base + k)
+                        p.write(warm, M32, ident=40)
+                        p.write(other_half(warm), M32, ident=41)
+                p.wait_idle()
+
+            # stream of writes or reads
+            for k in range(24):
+                for pipe in (0, 1):
+                    if stream == "empty":
+                        p.write(half_line(pipe, 40 + k, base + 8 + k, k % 2),
+                                0xFFFF0000 >> (4 * (k % 5)), ident=42)
+                    elif stream == "hit":
+                        p.read(half_line(pipe, 32 + k % 8, base + k % 8, k % 2), ident=43)
+                    else:
+                        p.write(half_line(pipe, 32 + k % 8, base + 8 + k, k % 2),
+                                0x0000FFFF << (4 * (k % 5)), ident=44)
+            p.delay(12 + trial)
+            p.reset(fabric=False, cycles=2)
+
+            # dirty lines with both halves written
+            tag = 0xB600 + 0x40 * number + 8 * trial
+            sets = [(6 * trial + k) % 32 for k in range(BEAT_SLOTS + 2)]
+            victims = [line(pipe, sets[k], tag + k) for pipe in (0, 1) for k in range(BEAT_SLOTS + 2)]
+            for victim in victims:
+                p.write(victim, M32, ident=56)
+                p.write(other_half(victim), 0x0FF00FF0, ident=57)
+            p.wait_idle()
+            p.count_clear()
+
+            # evict two of them, one at a time, while memory takes requests
+            for k in range(2):
+                for pipe in (0, 1):
+                    p.read(line(pipe, sets[k], tag + 0x100 + k), ident=58 + k)
+                p.wait_idle()
+
+            # evict the rest while memory takes nothing
+            p.mem_cfg(0, 2, 16)
+            for k in range(2, BEAT_SLOTS + 2):
+                for pipe in (0, 1):
+                    p.read(line(pipe, sets[k], tag + 0x100 + k), ident=58 + k)
+            p.delay(100)
+            p.mem_cfg(100, 2, 16)
+            p.drain()
+            for victim in victims:
+                p.check_mem(victim, writebacks=1)
+                p.check_mem(other_half(victim), writebacks=1)
+    for pipe in (0, 1):
+        set_mask(p, pipe, 0xFF)
+
+
+def reset_in_fences(p):
+    """A core reset while one copy of a fence is held, then a fence whose copies arrive the other way round.
+
+    The pipe whose copy arrived counts the fence as pending when the reset lands. After it, the
+    next fence of the same requester is held on the channel that went first, so its
+    acknowledgement must wait for that copy. Then twelve requesters each have a write held behind
+    a read whose fill is held, and a fence. Once the fill goes out, the writes merge one after
+    another and the fences become due in a train, and core resets are swept across that train,
+    one cycle later per trial. No acknowledgement may come while the link is down.
+    """
+    p.phase("reset in fences")
+    p.mem_cfg(100, 2, 16)
+    for held in (1, 0):
+        ident = 60 + held
+        p.hold(held, True)
+        p.fence(ident)
+        p.delay(20)
+        p.reset(fabric=False, cycles=2)
+        p.hold(held, False)
+        p.hold(1 - held, True)
+        p.fence(ident)
+        p.delay(LINK_UP + 30)
+        p.hold(1 - held, False)
+        p.wait_idle()
+
+    # acknowledgements due one after another
+    for trial in range(RESET_TRIALS):
+        p.mem_cfg(100, 2, 2, hold=True)
+        for pipe in (0, 1):
+            stuck = half_line(pipe, 50 + trial, 0xBA00 + trial, 0)
+            p.read(stuck, ident=63)
+            for k in range(6):
+                p.write(stuck, 0x11 << k, ident=6 * pipe + k)
+        for ident in range(12):
+            p.fence(ident)
+        p.delay(40)
+        p.mem_cfg(100, 2, 2)
+        p.delay(20 + trial)
+        p.reset(fabric=False, cycles=2)
+        p.delay(LINK_UP)
+        p.wait_idle()
+
+
+def requests_in_reset(p):
+    """Reads sent after a core reset while xbar_link_up is still 0, which the slice must ignore.
+
+    Each reset lands on a quiet slice, so the crossbar holds all eight credits when it comes. The
+    reads go without credits and expect no response. Ordinary reads follow once the link is up, and
+    every credit must then come home.
+    """
+    p.phase("requests in reset")
+    p.mem_cfg(100, 2, 16)
+    for trial in range(2):
+        p.reset(fabric=False, cycles=2 + trial)
+        for k in range(3):
+            for pipe in (0, 1):
+                p.read(half_line(pipe, 62, 0xB900 + 4 * trial + k, k % 2), ident=62,
+                       gap=4, flags=F_LINKDOWN | F_NOCREDIT)
+        for pipe in (0, 1):
+            p.read(half_line(pipe, 63, 0xB980 + trial, 0), ident=63)
         p.wait_idle()
 
 
