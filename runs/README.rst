@@ -490,6 +490,16 @@ routing overflow (GPL-0041) at the end of global placement. The record of each r
      - 46,036 after round 0; 0 after round 6 (3 h 5 min)
      - 101,151 placed; 350 added, 16 resized by the round
      - 58.4% routed
+   * - `r25 <r25_rebuilt_base.rst>`_
+     - 2fdafb3 (flow as r23; ROUTED_ROUNDS=2)
+     - synthesis to detailed routing from an empty build folder, the first repair round and its swaps (12 threads); equals r18 up to detailed routing; the second round is still to run
+     - -53.0 after the tree; -37.3 at global routing; -35.8 after the first round, routed; -4.4 after its swaps
+     - -0.797 after the tree; -0.566 at global routing; -0.453 after the first round, routed; -0.012 after its swaps
+     - -24.2 after the tree; -2.8 at global routing; -13.9 after the first round, routed; -8.5 after its swaps (FF)
+     - 8 in the round's global route of 5,629 nets
+     - 45,013 after round 0; 0 after round 7 (1 h 44 min); 46,733 after the round's round 0; 0 after round 7 (1 h 28 min)
+     - 3,339 added, 47 resized, 12 moved, 6 removed by the first round
+     - not measured
    * - `r24e <r24e_revision_eco.rst>`_
      - 92b3fc0 (ECO scripts), base r24
      - revision ECO on r24's routed base: edge, placement, repair, global routing (4 threads); drop analysis of the placed revision
